@@ -1,0 +1,593 @@
+Interface of the PDCCH block
+============================
+
+The ``pdcch`` block takes the resource elements (REs) of one CORESET at a
+time on an AXI4-Stream, estimates the channel from the PDCCH DMRS, turns the
+data REs into QPSK LLRs and delivers one CCE per beat to the polar decoder for
+every candidate of the configured search-space sets. Configuration and status
+travel on an 8-bit register ring with its own clock. This note gives what is
+seen at the ports and registers, fully enough to verify the block from it.
+Every number that the testbench needs is stated here once.
+
+Ports
+-----
+
+All ports are on ``core_clk`` unless the table says otherwise. Inputs are
+sampled and outputs change on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - main clock, 1.0625 GHz (941 ps)
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 100 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - ring reset, active low, asserted asynchronously
+   * - ``re_tdata[127:0]``
+     - in
+     - core
+     - two REs from two antennas (see RE stream)
+   * - ``re_tvalid``
+     - in
+     - core
+     - beat valid
+   * - ``re_tready``
+     - out
+     - core
+     - beat accepted when ``re_tvalid`` and ``re_tready`` are high
+   * - ``re_tlast``
+     - in
+     - core
+     - last beat of a frame
+   * - ``re_tuser[15:0]``
+     - in
+     - core
+     - symbol index, slot and CORESET id
+   * - ``cce_data[755:0]``
+     - out
+     - core
+     - one CCE, 108 LLRs of 7 bits
+   * - ``cce_tag[15:0]``
+     - out
+     - core
+     - CORESET id, set, aggregation level, candidate, CCE index
+   * - ``cce_last``
+     - out
+     - core
+     - last beat of a candidate
+   * - ``cce_valid``
+     - out
+     - core
+     - beat valid
+   * - ``cce_ready``
+     - in
+     - core
+     - decoder accepts the beat
+   * - ``ring_in_data[7:0]``
+     - in
+     - ring
+     - ring byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - ring
+     - byte valid
+   * - ``ring_out_data[7:0]``
+     - out
+     - ring
+     - ring byte to the next node
+   * - ``ring_out_valid``
+     - out
+     - ring
+     - byte valid
+   * - ``scan_in[15:0]``
+     - in
+     - core
+     - scan chain inputs
+   * - ``scan_out[15:0]``
+     - out
+     - core
+     - scan chain outputs
+   * - ``scan_en``
+     - in
+     - core
+     - scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     -
+     - test mode, low in functional mode; bypasses the reset synchronizers
+
+In functional mode ``scan_en`` and ``test_mode`` are low and ``scan_in`` is
+not used. The RTL ties ``scan_out`` low; the chains are stitched in the
+layout.
+
+RE stream
+---------
+
+A frame carries one CORESET, symbol by symbol, resource blocks (RBs) ascending
+within a symbol, and six beats per RB. Beat ``b`` of an RB (0 to 5) carries
+subcarriers ``2b`` (RE 0) and ``2b+1`` (RE 1) of that RB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``re_tdata``
+     - content
+   * - 15:0 / 31:16
+     - RE 0, antenna 0, I / Q
+   * - 47:32 / 63:48
+     - RE 0, antenna 1, I / Q
+   * - 79:64 / 95:80
+     - RE 1, antenna 0, I / Q
+   * - 111:96 / 127:112
+     - RE 1, antenna 1, I / Q
+
+Samples are two's complement. ``re_tuser`` holds the symbol index ``l``
+within the slot in bits 3:0 (0 to 13), the slot number ``n_s`` in bits 11:4
+and the CORESET id ``p`` in bits 13:12. Bits 15:14 are ignored. The CORESET id
+and the slot are taken from the frame's first beat, and the symbol index from
+the first beat of each of the CORESET's symbols.
+
+The configuration of CORESET ``p`` (registers below) gives ``N_RB`` and
+``N_sym``, so a frame has ``E = 6 * N_RB * N_sym`` beats. Subcarriers 1, 5 and
+9 of each RB carry the DMRS. The other nine are the REG's data REs, in the
+order 0, 2, 3, 4, 6, 7, 8, 10, 11 (data index ``j`` = 0 to 8).
+
+Flow control is AXI4-Stream: a beat moves when ``re_tvalid`` and
+``re_tready`` are high on a rising edge, and the source holds its beat until
+then. ``re_tready`` is low:
+
+* while the core is in reset, and after the core reset until the first
+  configuration snapshot has arrived;
+* for up to 64 cycles at the first beat of each CORESET symbol, while the
+  pilot generator is positioned;
+* from the last beat of an accepted frame until the equalizer has read the
+  RE buffer (the finalize pass, a wait for a free LLR half if both are in use,
+  and the equalization itself).
+
+Frames that are not taken
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is processed only when its CORESET's configuration is usable (see
+CORESET rules) and ``re_tlast`` comes exactly on beat ``E``. Otherwise the
+frame is consumed and dropped, ``FRAMES_DROPPED`` counts it, and no CCE beat
+comes from it:
+
+* ``re_tlast`` before beat ``E`` (early end): the frame ends at that beat;
+* no ``re_tlast`` on beat ``E`` (late end): the following beats are consumed
+  up to and including the one with ``re_tlast``;
+* an unusable configuration: beats are consumed up to and including the one
+  with ``re_tlast``.
+
+After a dropped frame ``re_tready`` returns high within a few cycles.
+
+Processing of a CORESET
+-----------------------
+
+The formulas below define the LLRs bit for bit. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity), ``floor`` rounds toward minus
+infinity, and "rounded half up" means ``(x + 2^(k-1)) >>> k``.
+
+Pilots
+~~~~~~
+
+The pilot sequence is the Gold sequence of TS 38.211, section 5.2.1, with
+``N_C = 1600``, initialized per symbol as in section 7.4.1.3.1 for a normal
+cyclic prefix::
+
+    c_init = (2^17 * (14 * n_s + l + 1) * (2 * N_ID + 1) + 2 * N_ID) mod 2^31
+
+``N_ID`` is the CORESET's scrambling id register. The pilot of RB ``n``
+(0 to ``N_RB``-1 within the CORESET) at subcarrier ``4k+1`` (``k`` = 0, 1, 2)
+has index ``m = 3 * (CRB_START + n) + k`` and signs ``s_a = 1 - 2 c(2m)``
+and ``s_b = 1 - 2 c(2m+1)``.
+
+Least squares and REG sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For antenna ``a`` and received pilot ``y``, the scaled least-squares value
+(``y`` times the conjugate pilot, times root two) is::
+
+    z_I = s_a * y_I + s_b * y_Q
+    z_Q = s_a * y_Q - s_b * y_I
+
+REGs are numbered time first: REG ``r = n * N_sym + i`` for RB ``n`` and
+CORESET symbol ``i`` (0 to ``N_sym``-1). Per REG, antenna and component, the
+three pilots are summed and rounded half up by three bits to 16 bits::
+
+    E_r = (z_0 + z_1 + z_2 + 4) >>> 3
+
+The noise energy of a REG is taken from the differences of adjacent pilots,
+with each difference rounded by six bits::
+
+    q = (d + 32) >>> 6,   d in {z_1 - z_0, z_2 - z_1}
+    e_r = sum over both antennas, both differences, I and Q, of q^2
+
+Bundles and interleaving
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``N_CCE = floor(N_RB * N_sym / 6)``, and only REGs 0 to ``6 N_CCE - 1`` are
+used. A non-interleaved CORESET has bundles of ``L = 6`` REGs. An interleaved
+one has the bundle size ``L`` and interleaver rows ``R`` of its registers.
+Bundle ``b`` holds REGs ``bL`` to ``bL+L-1`` and there are
+``N_B = 6 N_CCE / L`` bundles. CCE ``j`` consists of bundles
+``f(6j/L + k)`` for ``k`` = 0 to ``6/L - 1``, with TS 38.211, section 7.3.2.2::
+
+    f(x) = (r * C + c + n_shift) mod N_B,  x = c * R + r,  C = N_B / R
+
+and ``f(x) = x`` without interleaving. ``n_shift`` is the CORESET's shift
+index register.
+
+Channel estimate and noise scale
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate of REG ``r`` averages the REG sums over a group ``G``: the
+bundle of ``r`` for a precoder granularity of the REG bundle, or all used
+REGs of the CORESET for all contiguous RBs. With ``n = |G|`` and
+``R_n = floor(2^16 / n)``, per antenna and component::
+
+    h_r = (sum of E over G) * R_n, rounded half up by 16 bits
+
+The noise scale of bundle ``b`` is, with ``e_b`` the sum of ``e_r`` over its
+REGs::
+
+    scale_b = min(65535, floor(L * 2^22 / (e_b + L)))
+
+Equalization and LLRs
+~~~~~~~~~~~~~~~~~~~~~
+
+For each data RE of REG ``r`` (bundle ``b``), with received ``y_a`` and
+estimate ``h_a`` of antenna ``a``::
+
+    t_a,I = h_a,I * y_a,I + h_a,Q * y_a,Q
+    t_a,Q = h_a,I * y_a,Q - h_a,Q * y_a,I
+    v     = (t_0 + t_1) rounded half up by 14 bits        (I and Q apart)
+    w     = v * scale_b
+    x     = w rounded half up by LLR_SHIFT bits (w itself when LLR_SHIFT is 0)
+    LLR   = x limited to -63 .. +63
+
+The LLR of the first bit comes from the I part and that of the second bit
+from the Q part. A positive LLR favours bit value 0.
+
+CCE link
+--------
+
+Beat contents
+~~~~~~~~~~~~~
+
+A beat carries the six REGs of one CCE in the order of its bundles
+``f(6j/L + k)``, ``k`` ascending, and ascending REG number within a bundle.
+REG slot ``s`` (0 to 5) is ``cce_data[126 s + 125 : 126 s]``. Within a slot,
+LLR ``2j`` (first bit) and LLR ``2j+1`` (second bit) of data RE ``j`` are at
+bits ``7(2j) + 6 : 7(2j)`` and ``7(2j+1) + 6 : 7(2j+1)``, two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of ``cce_tag``
+     - field
+   * - 1:0
+     - CORESET id ``p``
+   * - 5:2
+     - search-space set (0 to 9)
+   * - 8:6
+     - aggregation level index (0 to 4 for 1, 2, 4, 8, 16 CCEs)
+   * - 11:9
+     - candidate ``m``
+   * - 15:12
+     - CCE index within the candidate (0 to ``AL``-1)
+
+``cce_last`` is high on the candidate's last CCE.
+
+Candidates
+~~~~~~~~~~
+
+A set takes part in a CORESET when it is enabled and its CORESET field equals
+the frame's CORESET id. For aggregation level ``AL`` with ``M`` candidates
+(a register value above 8 counts as 8), candidate ``m`` (0 to ``M``-1) starts
+at CCE (TS 38.213, section 10.1, with ``n_CI = 0``)::
+
+    AL * ((Y + floor(m * N_CCE / (AL * M))) mod floor(N_CCE / AL))
+
+and covers CCEs ``start`` to ``start + AL - 1``. ``Y = 0`` for a common set.
+For a UE-specific set ``Y = Y_p,n_s``, with ``Y_p,-1 = RNTI``,
+``Y_p,n = (A_p * Y_p,n-1) mod 65537`` and ``A_p`` = 39827, 39829, 39839 for
+``p mod 3`` = 0, 1, 2. When ``floor(N_CCE / AL) = 0`` the level's candidates
+are skipped and ``AL_SKIPPED`` counts the level once.
+
+Beats leave in this order: CORESETs in frame order; within a CORESET, sets
+0 to 9; within a set, aggregation levels 1 to 16; within a level, candidates
+by ``m``; within a candidate, CCEs ascending. Overlapping candidates carry the
+same LLRs again. A CORESET whose sets give no candidate sends nothing.
+
+Flow control
+~~~~~~~~~~~~
+
+Valid/ready as on AXI4-Stream. Once ``cce_valid`` is high it stays high, and
+``cce_data``, ``cce_tag`` and ``cce_last`` stay unchanged, until the beat is
+taken. ``cce_ready`` may be low for any number of cycles, also within a
+candidate. No beat is lost, repeated or reordered. After a beat is taken
+following a wait, the next one can take up to eight cycles to appear, since
+the beats behind it are read again from the LLR store.
+
+Rate
+~~~~
+
+With ``cce_ready`` high and bundles of six, one beat leaves every cycle,
+across candidate, level and set boundaries of one CORESET. While the next
+CORESET is being equalized, one cycle in every 18 carries an LLR write and
+no beat is read in it, so the link carries 17 beats in 18 cycles. A CCE of
+interleaved bundles of three or two takes one cycle for each distinct word
+that it needs from one LLR bank, at most two and three cycles. Between two
+CORESETs the link may idle for up to 16 cycles.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring passes bytes from node to node. Every byte goes from ``ring_in`` to
+``ring_out`` one ``ring_clk`` cycle later. A frame is four bytes on
+consecutive cycles with ``ring_in_valid`` high, and ``ring_in_valid`` low
+ends it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - from the host
+     - as forwarded
+   * - 0
+     - bit 7 write, bit 6 taken (0), bits 4:0 hop count
+     - see below
+   * - 1
+     - register address
+     - unchanged
+   * - 2
+     - write data (any value for a read)
+     - read data from the target, otherwise unchanged
+   * - 3
+     - 0
+     - bit 0 acknowledge, bit 1 error, set by the target
+
+A node whose frame has taken = 0 and hop count 0 is the target. It executes
+the frame and forwards byte 0 with taken set. A node that sees taken = 0 and
+a hop count above 0 forwards it decremented. A taken frame passes unchanged.
+The target sets acknowledge. It sets error for an unmapped address or a write
+to a read-only register, and changes no register then. A write takes effect
+when byte 2 arrives. A frame shorter than three bytes executes nothing, and
+bytes after the fourth pass unchanged. Reserved register bits read as 0.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 12 52
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ID
+     - RO
+     - 0xC5
+     - block identifier
+   * - 0x01
+     - LANES
+     - RO
+     - EQ_LANES
+     - equalizer lanes of this build
+   * - 0x02
+     - CONTROL
+     - RW
+     - 0x00
+     - write: bit 0 commits the configuration (reads as 0); read: bit 0
+       snapshot pending, bit 1 a further commit is waiting
+   * - 0x03
+     - LLR_SHIFT
+     - RW
+     - 0x0F
+     - 4:0 LLR shift
+   * - 0x04, 0x05
+     - RNTI_LO, RNTI_HI
+     - RW
+     - 0x00
+     - RNTI bits 7:0 and 15:8
+   * - 0x08
+     - FRAMES_DONE
+     - RO
+     - 0x00
+     - CORESETs whose assembly has ended (last beat taken, or nothing to
+       send), modulo 256
+   * - 0x09
+     - FRAMES_DROPPED
+     - RO
+     - 0x00
+     - frames dropped, modulo 256
+   * - 0x0A
+     - AL_SKIPPED
+     - RO
+     - 0x00
+     - aggregation levels skipped, modulo 256
+   * - 0x0C, 0x0D
+     - EQ_CYCLES_LO, _HI
+     - RO
+     - 0x00
+     - cycles from the first RE-buffer read to the last LLR write of the
+       last equalized CORESET, both included
+   * - 0x10 + 8p
+     - CS_NRB
+     - RW
+     - 0x00
+     - 6:0 ``N_RB`` of CORESET ``p`` (0 to 3)
+   * - 0x11 + 8p
+     - CS_MODE
+     - RW
+     - 0x00
+     - 1:0 ``N_sym``; 2 interleaved; 4:3 bundle size ``L`` (0: 2, 1: 3,
+       2: 6); 6:5 rows ``R`` (0: 2, 1: 3, 2: 6); 7 precoder granularity of
+       all contiguous RBs
+   * - 0x12 + 8p, 0x13 + 8p
+     - CS_SHIFT_LO, _HI
+     - RW
+     - 0x00
+     - shift index ``n_shift``, bits 7:0 and bit 8
+   * - 0x14 + 8p, 0x15 + 8p
+     - CS_CRB_LO, _HI
+     - RW
+     - 0x00
+     - first CRB ``CRB_START`` for the pilot index, bits 7:0 and bit 8
+   * - 0x16 + 8p, 0x17 + 8p
+     - CS_NID_LO, _HI
+     - RW
+     - 0x00
+     - DMRS scrambling id ``N_ID``, bits 7:0 and 15:8
+   * - 0x40 + 4s
+     - SS_CFG
+     - RW
+     - 0x00
+     - set ``s`` (0 to 9): 0 enable; 1 common set; 3:2 CORESET id
+   * - 0x41 + 4s
+     - SS_CAND01
+     - RW
+     - 0x00
+     - 3:0 candidates at AL 1; 7:4 at AL 2
+   * - 0x42 + 4s
+     - SS_CAND23
+     - RW
+     - 0x00
+     - 3:0 candidates at AL 4; 7:4 at AL 8
+   * - 0x43 + 4s
+     - SS_CAND4
+     - RW
+     - 0x00
+     - 3:0 candidates at AL 16
+
+All other addresses are unmapped.
+
+CORESET rules
+~~~~~~~~~~~~~
+
+A CORESET's configuration is usable when all of these hold, and a frame on
+an unusable one is dropped:
+
+* ``1 <= N_RB <= 64`` and ``1 <= N_sym <= 3``;
+* ``N_CCE >= 1``;
+* when interleaved: ``L`` is 2 or 6 for one or two symbols and 3 or 6 for
+  three symbols, the rows code is 0 to 2, and ``N_B`` is a multiple of
+  ``R``. Without interleaving the bundle and rows fields are ignored.
+
+Configuration snapshot
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core works from a snapshot of the registers. A commit (CONTROL bit 0)
+sends the snapshot across to the core, which also asks for one after its own
+reset. A frame uses the snapshot that the core holds when its first beat is
+taken, for its whole life, assembly included. A commit while a snapshot is
+pending is remembered and sent, with the registers' values at that time,
+once the pending one is done. Registers written while a snapshot is pending
+change at once, and reach the core with the next snapshot. A snapshot takes
+about 10 ``ring_clk`` cycles plus 6 ``core_clk`` cycles to arrive.
+
+The status registers (0x08 to 0x0D) are copies of counters in the core. They
+follow the core within about 10 ``ring_clk`` cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - equalizer write and CCE read on one LLR bank
+     - The write is announced a cycle ahead and no CCE read is issued in
+       its cycle, so beats keep their order; the rate is 17 beats in 18
+       cycles.
+   * - commit during a CORESET
+     - The CORESET keeps the snapshot it started with, through assembly.
+       Frames whose first beat is taken after the new snapshot arrives use
+       it.
+   * - ``cce_ready`` low in the middle of a candidate
+     - The beat on the port is held; later beats of the candidate follow in
+       order once it is taken.
+   * - ``cce_ready`` low while a beat of bundles of three or two is being
+       gathered over several cycles
+     - No effect on its contents; the beat is presented complete and held.
+   * - ring write while a snapshot is pending
+     - The register changes at once; the pending snapshot carries the
+       values of its commit.
+   * - back-to-back CORESETs on one CORESET id
+     - Each frame has its own snapshot, slot and hashing; one in the next
+       slot gets its own ``Y``.
+   * - a frame arrives while two CORESETs are still being assembled or
+       held
+     - ``re_tready`` stays low after that frame's last beat until an LLR
+       half is free, which happens when the last beat of the older
+       CORESET has been taken.
+
+Resets
+------
+
+``core_rst_n`` alone: ``re_tready`` and ``cce_valid`` fall as the reset is
+asserted, without waiting for a clock edge. Every CORESET in the block is
+dropped, whatever its state, and the status counters restart at 0. The ring,
+its registers and its snapshot are untouched. The reset is released through a
+synchronizer on ``core_clk``. The core then asks for a snapshot, and
+``re_tready`` stays low until it has arrived. A beat offered in the first
+cycle after the release is therefore taken only once the snapshot is in.
+
+``ring_rst_n`` alone: ``ring_out_valid`` falls as the reset is asserted, the
+frame in progress is lost, and the registers return to their reset values.
+A pending commit is cancelled: if the core has not yet taken the snapshot, it
+is dropped, and if it has, it completes with the committed values. The core
+keeps its snapshot and its traffic goes on. After the release the node takes
+a frame only once it has seen ``ring_in_valid`` low, so a frame that was
+already running at the release is dropped whole and not forwarded.
+
+No port takes a transfer while the logic behind it is in reset. With
+``test_mode`` high the reset synchronizers pass the reset pins directly.
+
+Throughput figures
+------------------
+
+The testbench reports these from its sustained run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``equalize_cycles``
+     - EQ_CYCLES read from the ring after a full CORESET (64 RBs, 3 symbols)
+   * - ``eq_lanes``
+     - the LANES register
+   * - ``cce_burst_cycles``
+     - cycles from the first to the last beat of one CORESET's assembly,
+       both included, with bundles of six, ``cce_ready`` high and no
+       equalization running
+   * - ``cce_burst_beats``
+     - beats in that window
+
+The specification's bounds are ``equalize_cycles * eq_lanes <= 3600`` and
+``cce_burst_cycles / cce_burst_beats <= 1.0``.
