@@ -156,6 +156,9 @@ then. ``re_tready`` is low:
   configuration snapshot has arrived;
 * for up to 64 cycles at the first beat of each CORESET symbol, while the
   pilot generator is positioned;
+* at a frame's first beat, while the hashing of the previous frame is still
+  running (it ends at most 100 cycles after that frame's first beat was
+  taken, so this is seen only behind very short frames);
 * from the last beat of an accepted frame until the equalizer has read the
   RE buffer (the finalize pass, a wait for a free LLR half if both are in use,
   and the equalization itself).
@@ -228,7 +231,8 @@ Bundle ``b`` holds REGs ``bL`` to ``bL+L-1`` and there are
 ``N_B = 6 N_CCE / L`` bundles. CCE ``j`` consists of bundles
 ``f(6j/L + k)`` for ``k`` = 0 to ``6/L - 1``, with TS 38.211, section 7.3.2.2::
 
-    f(x) = (r * C + c + n_shift) mod N_B,  x = c * R + r,  C = N_B / R
+    f(x) = (r * C + c + n_shift) mod N_B,  x = c * R + r,
+    r = 0 .. R-1,  c = 0 .. C-1,  C = N_B / R
 
 and ``f(x) = x`` without interleaving. ``n_shift`` is the CORESET's shift
 index register.
@@ -307,8 +311,11 @@ at CCE (TS 38.213, section 10.1, with ``n_CI = 0``)::
 and covers CCEs ``start`` to ``start + AL - 1``. ``Y = 0`` for a common set.
 For a UE-specific set ``Y = Y_p,n_s``, with ``Y_p,-1 = RNTI``,
 ``Y_p,n = (A_p * Y_p,n-1) mod 65537`` and ``A_p`` = 39827, 39829, 39839 for
-``p mod 3`` = 0, 1, 2. When ``floor(N_CCE / AL) = 0`` the level's candidates
-are skipped and ``AL_SKIPPED`` counts the level once.
+``P mod 3`` = 0, 1, 2, where ``P`` is the CORESET number of the CORESET's
+CS_SHIFT_HI register (the configured ``controlResourceSetId``, 0 to 15), not
+the local id ``p``. When ``floor(N_CCE / AL) = 0`` the level's candidates
+are skipped, and ``AL_SKIPPED`` counts one for each such set and level with
+``M > 0``.
 
 Beats leave in this order: CORESETs in frame order; within a CORESET, sets
 0 to 9; within a set, aggregation levels 1 to 16; within a level, candidates
@@ -320,21 +327,26 @@ Flow control
 
 Valid/ready as on AXI4-Stream. Once ``cce_valid`` is high it stays high, and
 ``cce_data``, ``cce_tag`` and ``cce_last`` stay unchanged, until the beat is
-taken. ``cce_ready`` may be low for any number of cycles, also within a
-candidate. No beat is lost, repeated or reordered. After a beat is taken
-following a wait, the next one can take up to eight cycles to appear, since
-the beats behind it are read again from the LLR store.
+taken or the core is reset. ``cce_ready`` may be low for any number of
+cycles, also within a candidate. No beat is lost, repeated or reordered.
+After a beat is taken following a wait, the next one appears at most ten
+cycles later, since the beats behind it are read again from the LLR store.
+A core reset ends the stream at once, and the decoder sees the candidate in
+progress without its ``cce_last``.
 
 Rate
 ~~~~
 
-With ``cce_ready`` high and bundles of six, one beat leaves every cycle,
-across candidate, level and set boundaries of one CORESET. While the next
-CORESET is being equalized, one cycle in every 18 carries an LLR write and
-no beat is read in it, so the link carries 17 beats in 18 cycles. A CCE of
-interleaved bundles of three or two takes one cycle for each distinct word
-that it needs from one LLR bank, at most two and three cycles. Between two
-CORESETs the link may idle for up to 16 cycles.
+Assembly of a CORESET starts only after its last LLR word is written. With
+``cce_ready`` high and bundles of six, one beat leaves every cycle, across
+candidate, level and set boundaries of one CORESET. While the next CORESET
+is being equalized, one cycle in every ``36 / EQ_LANES`` carries an LLR write
+and no beat is read in it: at two lanes the link carries 17 beats in 18
+cycles. A CCE of interleaved bundles of three or two takes as many cycles as
+the largest number of distinct words that it needs from one LLR bank, at
+most two and three cycles. When the next CORESET's LLRs are written and
+hashed before the last beat of the current one is taken, its first beat
+follows within 16 cycles.
 
 Register ring
 -------------
@@ -354,14 +366,15 @@ ends it.
      - from the host
      - as forwarded
    * - 0
-     - bit 7 write, bit 6 taken (0), bits 4:0 hop count
+     - bit 7 write, bit 6 taken (0), bit 5 reserved (passed unchanged),
+       bits 4:0 hop count
      - see below
    * - 1
      - register address
      - unchanged
    * - 2
      - write data (any value for a read)
-     - read data from the target, otherwise unchanged
+     - read data from the target (0 with an error), otherwise unchanged
    * - 3
      - 0
      - bit 0 acknowledge, bit 1 error, set by the target
@@ -395,13 +408,15 @@ Register map
      - LANES
      - RO
      - EQ_LANES
-     - equalizer lanes of this build
+     - equalizer lanes of this build: 1, 2 or 4 (the lanes work on the
+       two antennas of an RE in pairs)
    * - 0x02
      - CONTROL
      - RW
      - 0x00
-     - write: bit 0 commits the configuration (reads as 0); read: bit 0
-       snapshot pending, bit 1 a further commit is waiting
+     - write: bit 0 commits the configuration; read: bit 0 a snapshot is
+       pending (set by the commit, cleared once the core has taken it),
+       bit 1 a further commit is waiting
    * - 0x03
      - LLR_SHIFT
      - RW
@@ -433,7 +448,8 @@ Register map
      - RO
      - 0x00
      - cycles from the first RE-buffer read to the last LLR write of the
-       last equalized CORESET, both included
+       last equalized CORESET, both included (a wait for a free LLR half
+       comes before the first read and is not counted)
    * - 0x10 + 8p
      - CS_NRB
      - RW
@@ -450,7 +466,8 @@ Register map
      - CS_SHIFT_LO, _HI
      - RW
      - 0x00
-     - shift index ``n_shift``, bits 7:0 and bit 8
+     - shift index ``n_shift``, bits 7:0; in _HI, bit 0 is ``n_shift``
+       bit 8 and bits 7:4 the CORESET number ``P`` used for hashing
    * - 0x14 + 8p, 0x15 + 8p
      - CS_CRB_LO, _HI
      - RW
@@ -501,15 +518,24 @@ Configuration snapshot
 
 The core works from a snapshot of the registers. A commit (CONTROL bit 0)
 sends the snapshot across to the core, which also asks for one after its own
-reset. A frame uses the snapshot that the core holds when its first beat is
-taken, for its whole life, assembly included. A commit while a snapshot is
-pending is remembered and sent, with the registers' values at that time,
-once the pending one is done. Registers written while a snapshot is pending
-change at once, and reach the core with the next snapshot. A snapshot takes
-about 10 ``ring_clk`` cycles plus 6 ``core_clk`` cycles to arrive.
+reset. A frame uses the snapshot that the core holds in the first cycle in which
+its first beat is offered (``re_tvalid`` high with no frame open, once a
+snapshot is present), for its whole life, assembly included. The pilot
+generator is positioned from that snapshot before the beat is taken. A commit while a snapshot is
+pending is remembered, further commits merge with it, and one snapshot is
+sent once the pending one is done, with the registers' values at the time it
+is sent. Registers written while a snapshot is pending change at once, and
+reach the core with the next snapshot. The snapshot that the core asks for
+after its reset carries the registers' values when it is sent. The core's
+request stands until it is served, also across a ring reset, and a commit
+made while the core is in reset is delivered after the core reset ends. A
+snapshot reaches the core at most 16 ``ring_clk`` cycles after byte 2 of the
+commit frame, when nothing was pending.
 
-The status registers (0x08 to 0x0D) are copies of counters in the core. They
-follow the core within about 10 ``ring_clk`` cycles.
+The status registers (0x08 to 0x0D) are copies of counters in the core,
+renewed continuously, so a copy is at most 24 ``ring_clk`` cycles old.
+Reading EQ_CYCLES_LO latches EQ_CYCLES_HI, so the pair is read low byte
+first. After a ring reset the copies read 0 until the next renewal.
 
 Where requests meet
 -------------------
@@ -559,11 +585,17 @@ cycle after the release is therefore taken only once the snapshot is in.
 
 ``ring_rst_n`` alone: ``ring_out_valid`` falls as the reset is asserted, the
 frame in progress is lost, and the registers return to their reset values.
-A pending commit is cancelled: if the core has not yet taken the snapshot, it
-is dropped, and if it has, it completes with the committed values. The core
-keeps its snapshot and its traffic goes on. After the release the node takes
+A pending commit is cancelled, and so is a waiting one. The core then holds
+either its old snapshot or the committed one, whole and never a mix, and its
+traffic goes on. After the release the node takes
 a frame only once it has seen ``ring_in_valid`` low, so a frame that was
 already running at the release is dropped whole and not forwarded.
+
+Both resets together, as at power-up: the core's request for a snapshot
+stands until the ring is out of reset and serves it, in either order of
+release, and the snapshot then carries the registers' reset values, on which
+every CORESET is unusable. Frames are dropped until the host commits a
+configuration.
 
 No port takes a transfer while the logic behind it is in reset. With
 ``test_mode`` high the reset synchronizers pass the reset pins directly.
@@ -584,8 +616,8 @@ The testbench reports these from its sustained run:
      - the LANES register
    * - ``cce_burst_cycles``
      - cycles from the first to the last beat of one CORESET's assembly,
-       both included, with bundles of six, ``cce_ready`` high and no
-       equalization running
+       both included, with bundles of six, ``cce_ready`` high and no frame
+       offered on the RE stream after that CORESET's frame
    * - ``cce_burst_beats``
      - beats in that window
 

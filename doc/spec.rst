@@ -45,7 +45,7 @@ Units
      - function
    * - ``pdcch``
      - top: units, memories and their port multiplexers, reset gating of
-       ``re_tready`` and ``cce_valid``
+       ``re_tready``, ``cce_valid`` and ``ring_out_valid``
    * - ``pdcch_ingest``
      - AXI4-Stream slave, frame checks, pilot split, RE-buffer writes,
        frame context
@@ -219,3 +219,33 @@ registers fill over those cycles. The output register holds its beat while
 and the candidate unit issues them again, in order, once the held beat is
 taken. ``cce_ready`` reaches only the output register's clock-gate enable and
 the replay control.
+
+Hashing
+-------
+
+``Y_p,n_s`` is ``A^(n_s+1) * RNTI mod 65537``. We compute the power by
+square and multiply over the nine bits of ``n_s + 1``, three cycles for each
+product (a two-stage 16x17 multiply, then the reduction
+``x mod 65537 = (x[15:0] - x[32:16]) mod 65537``). With the five remainders
+``Y mod floor(N_CCE / AL)`` the pending context is complete within 100 cycles
+of ``frame_start``. The next ``frame_start`` comes more than 100 cycles
+later (36 beats of the smallest CORESET, then its finalize pass and the 54
+cycles of its equalization), and an assertion in the candidate unit checks
+this.
+
+Clocks and resets
+-----------------
+
+Each reset is asserted asynchronously and released through its own
+two-stage synchronizer, which ``test_mode`` bypasses. All other registers
+have synchronous resets or none, because ASAP7 has no scan flop with an
+asynchronous reset. While the synchronized core reset is low, every clock
+gate's enable is forced on, so held registers (the CCE output register
+among them) take their reset values. ``re_tready``, ``cce_valid`` and
+``ring_out_valid`` are ANDed with their synchronized resets in the top, so
+they fall as the reset pin falls.
+
+The configuration crosses from ``ring_clk`` to ``core_clk`` as a snapshot
+held stable while a request is high, with a four-phase handshake (three
+synchronizer stages into ``core_clk``, two into ``ring_clk``). Status
+crosses back the same way, continuously. No other signal crosses.

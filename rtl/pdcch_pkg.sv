@@ -22,6 +22,7 @@ package pdcch_pkg;
     logic [8:0] shift_index;
     logic [8:0] crb_start;
     logic [15:0] n_id;
+    logic [3:0] number;                   // configured CORESET number, picks A_p
   } coreset_cfg_t;
 
   typedef struct packed {
