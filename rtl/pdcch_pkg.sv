@@ -84,7 +84,7 @@ package pdcch_pkg;
   function automatic logic usable(input coreset_cfg_t cs);
     logic ok;
     ok = (cs.n_rb >= 7'd1) && (cs.n_rb <= 7'd64);
-    ok = ok && (cs.n_sym >= 2'd1) && (cs.n_sym <= 2'd3);
+    ok = ok && (cs.n_sym != 2'd0);
     ok = ok && (cce_count(cs) != 6'd0);
     if (cs.interleaved) begin
       ok = ok && (cs.rows_code != 2'd3);
@@ -93,7 +93,7 @@ package pdcch_pkg;
       end else begin
         ok = ok && (cs.bundle_code == 2'd0 || cs.bundle_code == 2'd2);
       end
-      ok = ok && ((bundle_count(cs) % row_count(cs)) == 7'd0);
+      ok = ok && ((bundle_count(cs) % 7'(row_count(cs))) == 7'd0);
     end
     return ok;
   endfunction

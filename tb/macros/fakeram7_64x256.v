@@ -1,0 +1,43 @@
+// Behavioural model of the fakeram7_64x256 SRAM macro for simulation.
+module fakeram7_64x256 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [255:0] rd_out;
+  input      [5:0]   addr_in;
+  input              we_in;
+  input      [255:0] wd_in;
+  input              clk;
+  input              ce_in;
+
+  reg [255:0] mem [0:63];
+  integer word;
+
+  // An unknown enable, write enable or address may have written anywhere, so
+  // the whole array is made unknown. A write replaces the word and leaves the
+  // read data unknown, as does a cycle without enable.
+  always @(posedge clk) begin
+    if (ce_in === 1'b0) begin
+      rd_out <= {256{1'bx}};
+    end else if (ce_in !== 1'b1 || ^we_in === 1'bx || ^addr_in === 1'bx) begin
+      if (ce_in === 1'b1 || we_in !== 1'b0) begin
+        for (word = 0; word < 64; word = word + 1) begin
+          mem[word] <= {256{1'bx}};
+        end
+        $display("%m: unknown control at %0t, ce_in %b we_in %b addr_in %h, contents lost", $time, ce_in, we_in, addr_in);
+      end
+      rd_out <= {256{1'bx}};
+    end else if (we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {256{1'bx}};
+    end else begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
