@@ -154,8 +154,8 @@ then. ``re_tready`` is low:
 
 * while the core is in reset, and after the core reset until the first
   configuration snapshot has arrived;
-* for up to 64 cycles at the first beat of each CORESET symbol, while the
-  pilot generator is positioned;
+* for up to 64 cycles after the first beat of each CORESET symbol is taken,
+  while the pilot generator is positioned from that beat's ``re_tuser``;
 * at a frame's first beat, while the hashing of the previous frame is still
   running (it ends at most 100 cycles after that frame's first beat was
   taken, so this is seen only behind very short frames);
@@ -518,10 +518,10 @@ Configuration snapshot
 
 The core works from a snapshot of the registers. A commit (CONTROL bit 0)
 sends the snapshot across to the core, which also asks for one after its own
-reset. A frame uses the snapshot that the core holds in the first cycle in which
-its first beat is offered (``re_tvalid`` high with no frame open, once a
-snapshot is present), for its whole life, assembly included. The pilot
-generator is positioned from that snapshot before the beat is taken. A commit while a snapshot is
+reset. A frame uses the snapshot that the core holds on the edge that takes its
+first beat, for its whole life, assembly included. The pilot generator is
+positioned from that snapshot after the beat is taken, so a snapshot that
+arrives during the positioning does not touch the frame. A commit while a snapshot is
 pending is remembered, further commits merge with it, and one snapshot is
 sent once the pending one is done, with the registers' values at the time it
 is sent. Registers written while a snapshot is pending change at once, and
