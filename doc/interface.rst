@@ -579,9 +579,12 @@ Resets
 asserted, without waiting for a clock edge. Every CORESET in the block is
 dropped, whatever its state, and the status counters restart at 0. The ring,
 its registers and its snapshot are untouched. The reset is released through a
-synchronizer on ``core_clk``. The core then asks for a snapshot, and
-``re_tready`` stays low until it has arrived. A beat offered in the first
-cycle after the release is therefore taken only once the snapshot is in.
+synchronizer on ``core_clk``. The core asks for a snapshot from the moment
+the reset is asserted, so the ring can serve it while the core is still in
+reset, and the core takes it a few cycles after the release.
+``re_tready`` stays low until a snapshot has arrived after the release. A
+beat offered in the first cycle after the release is therefore taken only
+once that snapshot is in.
 
 ``ring_rst_n`` alone: ``ring_out_valid`` falls as the reset is asserted, the
 frame in progress is lost, and the registers return to their reset values.

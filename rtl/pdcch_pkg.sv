@@ -5,11 +5,9 @@ package pdcch_pkg;
   localparam int EQ_LANES = 2;            // complex-multiply lanes, 1, 2 or 4
   localparam int N_SETS = 10;
   localparam int N_CORESETS = 4;
-  localparam int MAX_REGS = 192;
   localparam int LLR_BITS = 7;
   localparam int REG_LLR_BITS = 126;      // 18 LLRs of one REG
   localparam int CCE_BITS = 756;
-  localparam int HALF_WORDS = 32;         // LLR words per bank and half
 
   // CONFIGURATION
   typedef struct packed {
