@@ -45,6 +45,7 @@ module pdcch_config_sync
   logic        snap_req_core;             // snap_req_q, synchronized
   logic        snap_ack_q;
   logic        want_q;                    // no snapshot since the core reset
+  logic        released_q;                // first cycle after the release has passed
   logic        snap_take;
   logic [7:0]  frames_done_q;
   logic [7:0]  frames_dropped_q;
@@ -137,14 +138,20 @@ module pdcch_config_sync
 
   assign snap_take = core_rst_n && snap_req_core && !snap_ack_q;
 
+  // The request for a snapshot rises only after the release, so the ring never
+  // serves it with values older than a commit made during the reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       snap_ack_q <= 1'b0;
-      want_q <= 1'b1;
+      released_q <= 1'b0;
+      want_q <= 1'b0;
     end else begin
       snap_ack_q <= snap_req_core;
+      released_q <= 1'b1;
       if (snap_take) begin
         want_q <= 1'b0;
+      end else if (!released_q) begin
+        want_q <= 1'b1;
       end
     end
   end
@@ -163,7 +170,7 @@ module pdcch_config_sync
   end
 
   assign cfg = cfg_q;
-  assign cfg_valid = !want_q;
+  assign cfg_valid = released_q && !want_q;
 
   // STATUS COUNTERS
   always_ff @(posedge core_clk) begin

@@ -1,0 +1,139 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+
+.PHONY: help
+help:
+	@echo "make synth        synthesize rtl/ into $(BUILD)/synth/pdcch.v and count its cells"
+	@echo "make floorplan    outline, macros, pins, taps and power grid"
+	@echo "make place        scan insertion, placement, repair and reports"
+	@echo "make picture      doc/images/pdcch_placed.png from the placed design"
+	@echo "make equiv        prove the placed netlist equal to the RTL"
+	@echo "make ci-flow      the flow through global placement with its checks, for CI"
+
+# ============================================================================
+# FLOW
+# ============================================================================
+# Each stage is redone when the content of its inputs changes: its stamp holds the
+# sums of the inputs and is replaced only when they differ.
+
+TOP := pdcch
+BUILD_REAL = $(shell cd $(BUILD) && pwd -P)
+SYNTH_DIR := $(BUILD)/synth
+PLACE_DIR := $(BUILD)/place
+FLOW_STAMPS := $(BUILD)/flow/stamps
+SYNTH_NETLIST := $(SYNTH_DIR)/pdcch.v
+SDC_FILES := constraints/pdcch_func.sdc constraints/pdcch_shift.sdc /opt/signoff/sdc.tcl
+RTL_FILE_LIST ?= rtl/files.f
+RTL_FILES = $(RTL_FILE_LIST) $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v))
+RTL_LIST_FLAG = -f $(RTL_FILE_LIST)
+
+# Kit files and thread count, as the flow's settings give them
+settings = $(shell echo 'source flow/settings.tcl; puts [concat $(foreach name,$(1),$$$(name))]' | tclsh)
+SLOW_LIBS := $(call settings,slow_libs macro_libs)
+KIT_LEFS := $(call settings,tech_lef cell_lefs macro_lefs)
+THREADS := $(call settings,threads)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl constraints/pdcch_func.sdc /opt/signoff/sdc.tcl
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+include tools/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+$(FLOW_STAMPS)/synth.sum: tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(RTL_FILES) FORCE
+	$(call content_stamp,$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sum
+	mkdir -p $(SYNTH_DIR)
+	RTL_FILE_LIST=$(RTL_FILE_LIST) $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/results.rpt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT STAGES
+# $(1) stage, $(2) script in flow/, $(3) the stage's input
+define layout_stage
+$(FLOW_STAMPS)/$(1).sum: flow/$(2).tcl $(FLOW_COMMON) $(3) FORCE
+	$$(call content_stamp,$$(PNR_VERSION) $$(PNR_HOOKS) $$(shell cat $$(PNR_HOOKS)))
+
+$(PLACE_DIR)/$(1).odb: $(FLOW_STAMPS)/$(1).sum
+	mkdir -p $(PLACE_DIR)
+	$$(PNR_RUN) flow/$(2).tcl > $(PLACE_DIR)/$(1).log 2>&1 || { tail -n 20 $(PLACE_DIR)/$(1).log; exit 1; }
+	grep -h "^[a-z]*: " $(PLACE_DIR)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_power_grid,power_grid,$(PLACE_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,scan_swap,$(PLACE_DIR)/2_power_grid.odb))
+$(eval $(call layout_stage,4_global_place,global_place,$(PLACE_DIR)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(PLACE_DIR)/4_global_place.odb))
+$(eval $(call layout_stage,6_place,place,$(PLACE_DIR)/5_scan_stitch.odb))
+
+$(PLACE_DIR)/%.def $(PLACE_DIR)/%.v: $(PLACE_DIR)/%.odb ;
+
+.PHONY: floorplan place
+floorplan: $(PLACE_DIR)/2_power_grid.odb
+
+place: $(PLACE_DIR)/6_place.odb
+	cat $(PLACE_DIR)/reports/6_place_summary.rpt
+
+# PICTURE
+doc/images/pdcch_placed.png: $(PLACE_DIR)/6_place.odb flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
+
+.PHONY: picture
+picture: doc/images/pdcch_placed.png
+
+# CHECKS
+# flow-check finds unconstrained endpoints and unmatched names in each mode, illegal
+# macros and unconnected supplies. check-floorplan holds the layout to the floorplan
+# and scan targets.
+CHECK_STAGE ?= 6_place
+
+.PHONY: flow-check flow-check-fault check-floorplan check-floorplan-fault equiv ci-flow
+flow-check: $(PLACE_DIR)/$(CHECK_STAGE).odb
+	@for mode in func shift; do \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_MODE=$$mode $(PNR_RUN) flow/check_flow.tcl \
+	    > $(PLACE_DIR)/check_$(CHECK_STAGE)_$$mode.log 2>&1 || status=1; \
+	  grep -h "^FLOW CHECK" $(PLACE_DIR)/check_$(CHECK_STAGE)_$$mode.log; \
+	done; exit $${status:-0}
+
+# The flow check must fail on constraints that name a port the design lacks.
+flow-check-fault: $(PLACE_DIR)/$(CHECK_STAGE).odb
+	mkdir -p $(BUILD)/flow
+	sed 's/re_tuser\[\*\]}\]/re_tuser[*] re_tkeep[*]}]/' constraints/pdcch_func.sdc > $(BUILD)/flow/unmatched.sdc
+	! CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=$(BUILD)/flow/unmatched.sdc $(PNR_RUN) flow/check_flow.tcl \
+	  > $(BUILD)/flow/unmatched.log 2>&1
+	grep "^FLOW CHECK" $(BUILD)/flow/unmatched.log
+	grep -q "re_tkeep" $(BUILD)/flow/unmatched.log
+
+check-floorplan: $(PLACE_DIR)/$(CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(CHECK_STAGE).def $(addprefix --lef ,$(KIT_LEFS))
+
+# The check must fail on a layout whose LLR bank 2 is turned by 90 degrees.
+check-floorplan-fault: $(PLACE_DIR)/$(CHECK_STAGE).odb
+	mkdir -p $(BUILD)/flow
+	sed -E '/^ +- u_llr_bank_2\.u_macro /s/\) N ;/) E ;/' $(PLACE_DIR)/$(CHECK_STAGE).def > $(BUILD)/flow/turned_macro.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/flow/turned_macro.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  | tee $(BUILD)/flow/turned_macro.log
+	grep -q "u_llr_bank_2.u_macro is turned E" $(BUILD)/flow/turned_macro.log
+
+equiv: $(BUILD)/equiv/$(EQUIV_STAGE)/verdict
+
+ci-flow:
+	$(MAKE) flow-check flow-check-fault check-floorplan check-floorplan-fault CHECK_STAGE=5_scan_stitch
+	$(MAKE) equiv EQUIV_STAGE=5_scan_stitch

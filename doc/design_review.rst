@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it, working concrete cases through it. The specification that followed
+(*PDCCH block specification* and *Interface of the PDCCH block*) was then
+reviewed the same way before its RTL was complete. Each row gives the
+failing case, the fix, and the bench run or flow run that covers it. Runs of
+the testbench are named by their plusargs (``test=workload`` and so on).
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - CORESET ``n`` is still being assembled when CORESET ``n+1`` starts,
+       so a snapshot applied between CORESETs never finds a gap or changes
+       ``n`` mid-assembly; hashing for slot ``s+1`` overwrote ``Y`` of
+       slot ``s``.
+     - Each LLR half has its own context, filled at the frame's start and
+       when its hashing ends.
+     - ``test=commit``
+   * - R2
+     - serious
+     - The last read of CORESET ``n`` is issued and its half released;
+       ``cce_ready`` drops for 300 cycles and equalization of ``n+2``
+       overwrites the half, so replayed beats carry ``n+2``'s LLRs.
+     - A half is released only when the beat with the CORESET's final
+       ``cce_last`` is taken.
+     - ``test=backpressure``
+   * - R3
+     - serious
+     - A registered ``re_tready`` with a synchronous reset is still high
+       at the next edge and a beat is lost; a held CCE beat's clock gate
+       stays closed, so a stale beat is taken after the reset.
+     - ``re_tready`` and ``cce_valid`` are ANDed with the synchronized
+       reset, which asserts asynchronously, and the reset forces every
+       clock-gate enable on.
+     - ``test=core_reset``
+   * - R4
+     - serious
+     - After a core reset ``re_tready`` rises before the first snapshot,
+       and a frame is taken with no configuration.
+     - ``re_tready`` stays low until the first snapshot has arrived.
+     - ``test=core_reset``
+   * - R5
+     - serious
+     - At four lanes, a REG's five words in one bank take five cycles,
+       960 cycles for a CORESET, 3,840 lane-cycles against 3,600.
+     - REG ``r`` is in bank ``r mod 4``; the equalizer reads two banks in
+       the cycle where a REG ends.
+     - ``test=workload`` at the chosen lane count
+   * - R6
+     - serious
+     - LS sums of three pilots need 19 bits per component, 76 per REG,
+       against a 64-bit word.
+     - Sums are rounded half up to 16 bits before the write, in the model
+       too.
+     - ``test=fullscale``
+   * - R7
+     - serious
+     - An LLR write takes bank 1 while CCE 0 of an AL 2 candidate is
+       issued; it is reissued after CCE 1 and the beats leave out of order.
+     - Writes are announced a cycle ahead and no read issues in that cycle.
+     - ``test=overlap``
+   * - R8
+     - serious
+     - An AL 16 candidate at full rate spans 15 cycles from first to last
+       beat, so the ratio reads 15/16.
+     - The window counts last minus first plus one.
+     - ``test=workload``
+   * - R9
+     - minor
+     - The finalize pass needs 450 to 520 accesses, so ``re_tready`` is
+       low for about 2,300 cycles, not 1,900.
+     - The specification derives the figure.
+     - ``test=workload``
+   * - R10
+     - minor
+     - A stage of 800 ps of library delay misses by 66 ps at SS; the
+       hashing step had two cycles for a two-stage multiply.
+     - The stage budget is 735 ps, and a hashing step takes three cycles.
+     - placement at SS (runs/)
+   * - R11
+     - minor
+     - The keep-out rule rejected back-to-back RE-buffer pairs, and three
+       stacked LLR banks were said to need 148 um.
+     - Back edges may abut; 140 um abutted, 168 um with channels.
+     - floorplan check in CI
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - serious
+     - ``A_p`` was taken from the local CORESET id. A UE with CORESETs 1
+       and 4 needs 39829 for both; CORESET 4 got another constant and
+       every UE-specific candidate moved (CCE 20 became 13 or 28).
+     - ``A_p`` follows the configured CORESET number in CS_SHIFT_HI.
+     - ``test=commit``, random runs
+   * - F2
+     - serious
+     - Hashing by ``n_s + 1`` steps takes up to 768 cycles; a 6-RB,
+       one-symbol frame in slot 200 is equalized long before, and the next
+       frame restarts the single hashing unit.
+     - Square and multiply, complete within 100 cycles of the frame's
+       start, with an assertion.
+     - random runs
+   * - F3
+     - serious
+     - A commit lands while the first beat waits for the pilot generator;
+       the pilots use the old ``N_ID`` and the frame the new one.
+     - A frame binds to the snapshot held when its first beat is taken, and the pilot generator is positioned after that beat.
+     - ``test=commit``
+   * - F4
+     - serious
+     - The overlap rate of 17 in 18 holds only at two lanes.
+     - One write every ``36 / EQ_LANES`` cycles; lanes are 1, 2 or 4.
+     - ``test=overlap``
+   * - F5
+     - minor
+     - The finalize time was not given.
+     - Derived in the specification from the access count.
+     - ``test=workload``
+   * - F6
+     - serious
+     - The specification lacked clocks, resets, scan, the stage budget and
+       the floorplan figures.
+     - Sections added.
+     - reading
+   * - F7
+     - serious
+     - After a commit and a later uncommitted write, a core reset could
+       bring either value.
+     - The post-reset snapshot carries the registers' values when it is
+       sent.
+     - ``test=core_reset``
+   * - F8 to F22
+     - minor
+     - Replay gap, idle bound, queued commits, CONTROL bits, both resets,
+       ring-reset outcome, torn status reads, AL_SKIPPED count, maxima for
+       latencies, reset during a candidate, interleaver ranges, ring output
+       gating, cycles per CCE, burst window, ring byte details.
+     - Each stated in the interface note.
+     - ``test=ring_reset``, ``test=commit``, ``test=errors``,
+       ``test=backpressure``
