@@ -27,6 +27,7 @@ package pdcch_model;
   // FRAME CONTEXT
   typedef struct {
     int coreset_id;
+    int number;
     int slot;
     int n_rb;
     int n_sym;
@@ -60,6 +61,7 @@ package pdcch_model;
     ctx.interleaved = mode[2];
     ctx.all_contiguous = mode[7];
     ctx.n_shift = int'({regs[base + 3][0], regs[base + 2]});
+    ctx.number = int'(regs[base + 3][7:4]);
     ctx.crb_start = int'({regs[base + 5][0], regs[base + 4]});
     ctx.n_id = int'({regs[base + 7], regs[base + 6]});
     ctx.llr_shift = int'(regs[8'h03][4:0]);
@@ -452,12 +454,13 @@ package pdcch_model;
     return bundle * ctx.bundle_size + s % ctx.bundle_size;
   endfunction
 
-  function automatic int hash_y(input int rnti, input int coreset_id, input int slot);
+  // number is the configured CORESET number of CS_SHIFT_HI, not the local id
+  function automatic int hash_y(input int rnti, input int number, input int slot);
     /* verilator no_inline_task */
     longint a;
     longint y;
 
-    case (coreset_id % 3)
+    case (number % 3)
       0: a = 39827;
       1: a = 39829;
       default: a = 39839;
@@ -512,7 +515,7 @@ package pdcch_model;
     end
     ctx = frame_context(regs, frame);
     compute_llrs(regs, frame, llr);
-    y_ue = hash_y(ctx.rnti, ctx.coreset_id, ctx.slot);
+    y_ue = hash_y(ctx.rnti, ctx.number, ctx.slot);
 
     for (int s = 0; s < SET_COUNT; s++) begin
       logic [7:0] set_cfg;

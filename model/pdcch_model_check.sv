@@ -182,11 +182,11 @@ module pdcch_model_check;
     end
 
     // Hashing
-    expect_value("Y RNTI 1 p 0 slot 0", hash_y(1, 0, 0), 39827);
-    expect_value("Y RNTI 1 p 0 slot 1", hash_y(1, 0, 1), 63455);
-    expect_value("Y RNTI 1 p 1 slot 0", hash_y(1, 1, 0), 39829);
-    expect_value("Y RNTI 1 p 2 slot 0", hash_y(1, 2, 0), 39839);
-    expect_value("Y RNTI 0xabcd p 3 slot 9", hash_y('habcd, 3, 9), 9372);
+    expect_value("Y RNTI 1 P 0 slot 0", hash_y(1, 0, 0), 39827);
+    expect_value("Y RNTI 1 P 0 slot 1", hash_y(1, 0, 1), 63455);
+    expect_value("Y RNTI 1 P 1 slot 0", hash_y(1, 1, 0), 39829);
+    expect_value("Y RNTI 1 P 2 slot 0", hash_y(1, 2, 0), 39839);
+    expect_value("Y RNTI 0xabcd P 3 slot 9", hash_y('habcd, 3, 9), 9372);
 
     // Interleaver, 12 REGs, L 2, R 2
     clear_regs(regs);

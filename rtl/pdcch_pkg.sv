@@ -2,7 +2,7 @@
 package pdcch_pkg;
 
   // SIZES
-  localparam int EQ_LANES = 2;            // complex-multiply lanes, 1, 2 or 4
+  localparam int EQ_LANES = 4;            // complex-multiply lanes, 1, 2 or 4
   localparam int N_SETS = 10;
   localparam int N_CORESETS = 4;
   localparam int LLR_BITS = 7;

@@ -92,6 +92,7 @@ package pdcch_tb_pkg;
     int rows_code;                        // 0: 2, 1: 3, 2: 6, 3 invalid
     bit all_contiguous;
     int shift;
+    int number;                           // configured CORESET number, for hashing
     int crb;
     int n_id;
   } coreset_setup_t;
@@ -113,6 +114,7 @@ package pdcch_tb_pkg;
     cs.rows_code = 0;
     cs.all_contiguous = 1'b0;
     cs.shift = 0;
+    cs.number = 0;
     cs.crb = 0;
     cs.n_id = 0;
     return cs;
@@ -125,7 +127,7 @@ package pdcch_tb_pkg;
     image[base] = 8'(cs.n_rb) & 8'h7F;
     image[base + 1] = {cs.all_contiguous, 2'(cs.rows_code), 2'(cs.bundle_code), cs.interleaved, 2'(cs.n_sym)};
     image[base + 2] = 8'(cs.shift);
-    image[base + 3] = 8'(cs.shift >> 8) & 8'h01;
+    image[base + 3] = {4'(cs.number), 3'b000, 1'(cs.shift >> 8)};
     image[base + 4] = 8'(cs.crb);
     image[base + 5] = 8'(cs.crb >> 8) & 8'h01;
     image[base + 6] = 8'(cs.n_id);
@@ -144,6 +146,7 @@ package pdcch_tb_pkg;
     cs.rows_code = int'(image[base + 1][6:5]);
     cs.all_contiguous = image[base + 1][7];
     cs.shift = int'({image[base + 3][0], image[base + 2]});
+    cs.number = int'(image[base + 3][7:4]);
     cs.crb = int'({image[base + 5][0], image[base + 4]});
     cs.n_id = int'({image[base + 7], image[base + 6]});
     return cs;
@@ -384,7 +387,7 @@ package pdcch_tb_pkg;
         return 1;
       end
       y = image[ADDR_SET + 4 * s][1] ? 0 :
-          pdcch_model::hash_y(int'({image[ADDR_RNTI_HI], image[ADDR_RNTI_LO]}), p, slot);
+          pdcch_model::hash_y(int'({image[ADDR_RNTI_HI], image[ADDR_RNTI_LO]}), cs.number, slot);
       start = level * ((y + (m * n_cce) / (level * count)) % (n_cce / level));
       return cce_cost(cs, start + int'(tag[15:12]));
     endfunction
@@ -600,6 +603,7 @@ package pdcch_tb_pkg;
       cs = coreset_plain(n_rb, n_sym);
       cs.crb = rng_range(0, 511);
       cs.n_id = rng_range(0, 65535);
+      cs.number = rng_range(0, 15);
       return cs;
     endfunction
 
