@@ -4,6 +4,7 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 BUILD := build
+comma := ,
 
 .PHONY: help
 help:
@@ -13,6 +14,10 @@ help:
 	@echo "make picture      doc/images/pdcch_placed.png from the placed design"
 	@echo "make equiv        prove the placed netlist equal to the RTL"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
+	@echo "make bench        lock, design and bench checks of the sign-off, with mutants"
+	@echo "make model-check  the reference model's own check"
+	@echo "make early        the sign-off's early constraint and tap check on the stitched layout"
+	@echo "make ci           everything that CI runs"
 
 # ============================================================================
 # FLOW
@@ -137,3 +142,35 @@ equiv: $(BUILD)/equiv/$(EQUIV_STAGE)/verdict
 ci-flow:
 	$(MAKE) flow-check flow-check-fault check-floorplan check-floorplan-fault CHECK_STAGE=5_scan_stitch
 	$(MAKE) equiv EQUIV_STAGE=5_scan_stitch
+
+# ============================================================================
+# VERIFICATION AND CI
+# ============================================================================
+SIGNOFF_CONFIG := signoff/pdcch.toml
+SIGNOFF_CORES := 8
+
+# A sign-off run passes here only with its verdict line and no failed group.
+define signoff_only
+	mkdir -p $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) $(1) --out $(BUILD)/signoff/$(2) -j $(SIGNOFF_CORES) \
+	  | tee $(BUILD)/signoff/$(2).log
+	grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" $(BUILD)/signoff/$(2).log
+	! grep -q "^FAIL" $(BUILD)/signoff/$(2).log
+endef
+
+.PHONY: bench model-check early ci
+bench:
+	$(call signoff_only,--only lock$(comma)design$(comma)bench$(comma)mutants,ci-bench)
+
+model-check:
+	mkdir -p $(BUILD)/model
+	verilator --binary --timing -j $(THREADS) --top-module pdcch_model_check -Mdir $(BUILD)/model/obj \
+	  model/pdcch_model.sv model/pdcch_model_check.sv > $(BUILD)/model/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/model/build.log; exit 1; }
+	$(BUILD)/model/obj/Vpdcch_model_check | tee $(BUILD)/model/check.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/model/check.log
+
+early: $(PLACE_DIR)/5_scan_stitch.odb
+	$(call signoff_only,--early $(PLACE_DIR)/5_scan_stitch.def,early)
+
+ci: model-check bench ci-flow early

@@ -63,19 +63,19 @@ set resets [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 941 -ignore_clock_latency -from $resets
 # The reset pins are asynchronous, so they have no hold check.
 set_false_path -hold -from $resets
-# ring_out_valid falls with the ring reset pin. In this mode the pin reaches it only
-# through the synchronizer's clear, since test_mode holds the bypass off, but the
-# timer cannot see the bypass masked inside its mapped gate, and one core period
-# would stand against the port's 5 ns budget.
-set_false_path -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # CROSSINGS
 # core_clk and ring_clk are asynchronous, and every crossing passes a synchronizer or
 # is held while a synchronized request is high, so each is bounded to one core period.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
 # Crossings from ring_clk into core_clk are bounded alike.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The asynchronous crossing from core_clk to ring_clk has no hold check.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Neither has the one from ring_clk to core_clk.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Status data held while its request is high needs no hold check into ring_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] \
+  -comment "asynchronous crossing, held data and synchronizers only"
+
+# Snapshot data held while its request is high needs no hold check into core_clk.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] \
+  -comment "asynchronous crossing, held data and synchronizers only"

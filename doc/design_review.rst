@@ -65,7 +65,7 @@ Review of the plan
        against a 64-bit word.
      - Sums are rounded half up to 16 bits before the write, in the model
        too.
-     - ``test=fullscale``
+     - ``test=full_scale``
    * - R7
      - serious
      - An LLR write takes bank 1 while CCE 0 of an AL 2 candidate is
@@ -121,8 +121,9 @@ Review of the specification
      - Hashing by ``n_s + 1`` steps takes up to 768 cycles; a 6-RB,
        one-symbol frame in slot 200 is equalized long before, and the next
        frame restarts the single hashing unit.
-     - Square and multiply, complete within 100 cycles of the frame's
-       start, with an assertion.
+     - Square and multiply with the squares of ``A_p`` as constants, at
+       most 47 cycles, and a hashing job kept for each LLR half, so a new
+       frame never cancels the hashing of one already claimed.
      - random runs
    * - F3
      - serious
@@ -160,5 +161,5 @@ Review of the specification
        latencies, reset during a candidate, interleaver ranges, ring output
        gating, cycles per CCE, burst window, ring byte details.
      - Each stated in the interface note.
-     - ``test=ring_reset``, ``test=commit``, ``test=errors``,
+     - ``test=ring_reset``, ``test=commit``, ``test=frame_errors``,
        ``test=backpressure``

@@ -156,9 +156,6 @@ then. ``re_tready`` is low:
   configuration snapshot has arrived;
 * for up to 64 cycles after the first beat of each CORESET symbol is taken,
   while the pilot generator is positioned from that beat's ``re_tuser``;
-* at a frame's first beat, while the hashing of the previous frame is still
-  running (it ends at most 100 cycles after that frame's first beat was
-  taken, so this is seen only behind very short frames);
 * from the last beat of an accepted frame until the equalizer has read the
   RE buffer (the finalize pass, a wait for a free LLR half if both are in use,
   and the equalization itself).
@@ -548,8 +545,8 @@ Where requests meet
      - outcome
    * - equalizer write and CCE read on one LLR bank
      - The write is announced a cycle ahead and no CCE read is issued in
-       its cycle, so beats keep their order; the rate is 17 beats in 18
-       cycles.
+       its cycle, so beats keep their order; one cycle in every
+       ``36 / EQ_LANES`` carries no beat (8 beats in 9 at four lanes).
    * - commit during a CORESET
      - The CORESET keeps the snapshot it started with, through assembly.
        Frames whose first beat is taken after the new snapshot arrives use
@@ -586,8 +583,9 @@ reset, and the core takes it a few cycles after the release.
 beat offered in the first cycle after the release is therefore taken only
 once that snapshot is in.
 
-``ring_rst_n`` alone: ``ring_out_valid`` falls as the reset is asserted, the
-frame in progress is lost, and the registers return to their reset values.
+``ring_rst_n`` alone: ``ring_out_valid`` falls at the first ``ring_clk``
+edge after the reset is asserted and stays low through the reset, the frame
+in progress is lost, and the registers return to their reset values.
 A pending commit is cancelled, and so is a waiting one. The core then holds
 either its old snapshot or the committed one, whole and never a mix, and its
 traffic goes on. After the release the node takes

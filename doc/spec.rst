@@ -7,7 +7,7 @@ monitored downlink carrier. Each copy takes the REs of one CORESET from the
 FFT demapper on its west edge, estimates the channel from the DMRS, equalizes
 the data REs into 7-bit QPSK LLRs and hands the polar decoder on its east edge
 one CCE per beat for every PDCCH candidate. The block is flat, on ASAP7, with
-``core_clk`` at 1.0625 GHz (941 ps), eight SRAM macros and about 52,000 cells.
+``core_clk`` at 1.0625 GHz (941 ps), eight SRAM macros and about 45,000 cells.
 
 What is seen at the ports and registers, and every formula of the data path,
 is in the interface note (*Interface of the PDCCH block*). This note gives the
@@ -21,16 +21,18 @@ Processing of one CORESET
    and 9) go to the estimator. The nine data REs of each REG are packed two
    to a word and written to the RE buffer in five words, the fifth half used.
 #. **Estimation.** The pilot generator is positioned at each symbol's first
-   beat. LS values are summed per REG and antenna and written to the estimate
-   memory, and the noise energy is summed per bundle. After the last beat a
-   finalize pass averages the sums per group, computes the bundle noise
-   scales with the divider, and writes one estimate word per REG and one
-   scale word per bundle.
+   beat, which ingest holds in its input register meanwhile. LS values are
+   summed per REG and antenna and written to the estimate memory, and the
+   noise energy is summed per bundle. After the last beat a finalize pass
+   averages the sums per group, computes the bundle noise scales with the
+   divider, and writes one estimate word per REG and one scale word per
+   bundle.
 #. **Equalization.** In REG order, ``EQ_LANES`` lanes each do one complex
    multiply per cycle. Two REGs of LLRs make one LLR word.
-#. **Assembly.** The candidate unit hashes (during ingest and finalize),
-   computes candidate starts, maps CCEs to bundles and issues bank reads.
-   The crossbar aligns six REGs into one 756-bit beat.
+#. **Assembly.** The candidate unit hashes (from the frame's first beat, done
+   long before equalization ends), computes candidate starts, maps CCEs to
+   bundles and issues bank reads. The crossbar aligns six REGs into one
+   756-bit beat.
 
 The RE buffer holds one CORESET and the LLR store two, so ingest of CORESET
 ``n+1`` overlaps assembly of ``n``.
@@ -45,7 +47,7 @@ Units
      - function
    * - ``pdcch``
      - top: units, memories and their port multiplexers, reset gating of
-       ``re_tready``, ``cce_valid`` and ``ring_out_valid``
+       ``re_tready`` and ``cce_valid``
    * - ``pdcch_ingest``
      - AXI4-Stream slave, frame checks, pilot split, RE-buffer writes,
        frame context
@@ -56,8 +58,13 @@ Units
    * - ``pdcch_equalizer``
      - ``EQ_LANES`` lanes, MRC, scaling, LLR packing, LLR write buffer
    * - ``pdcch_candidates``
-     - hashing, candidate starts, interleaver, read scheduling, replay, LLR
-       half contexts
+     - LLR half contexts, candidate starts, interleaver, read scheduling,
+       replay
+   * - ``pdcch_hash``
+     - inside the candidate unit: CCE count, bundle count and interleaver
+       columns, ``Y`` by square and multiply modulo 65537, and the
+       remainders ``Y mod floor(N_CCE / AL)`` of the five levels and
+       ``n_shift mod N_B``
    * - ``pdcch_crossbar``
      - bank capture registers, REG slot selection, output register, tags
    * - ``pdcch_ring``
@@ -104,6 +111,28 @@ same cycle of one bank.
        ``q div 3``, plus 32 for half 1. REG ``2q`` in bits 125:0, REG
        ``2q+1`` in bits 253:128, the rest 0.
 
+Equalizer lanes
+---------------
+
+``EQ_LANES`` in the package is 4. The RTL takes 1, 2 or 4, because the lanes
+work on the two antennas of an RE in pairs (a single lane alternates them),
+and an assertion in the equalizer rejects any other value. A REG pair has 36
+antenna products, so it takes ``36 / EQ_LANES`` cycles, 9 at four lanes. At
+four lanes the equalizer needs two RE-buffer words in the cycle where a REG
+ends, which the bank-per-REG layout of the RE buffer provides.
+
+We synthesized the block at two and four lanes and placed both (run record
+*Equalizer lanes*). Four lanes give 44,856 cells against 36,049 at two, which
+is nearest to the 52,000 cells of the plan, and a full CORESET equalizes in
+873 cycles, 3,492 lane-cycles against the specification's 3,600. Two lanes
+take 1,737 cycles. Three lanes would split an RE's antennas across cycles and
+were not built.
+
+The equalizer writes one LLR word every ``36 / EQ_LANES`` cycles and
+announces each write a cycle ahead. The candidate unit issues no read in the
+write cycle, so while one CORESET is assembled and the next is equalized the
+CCE link carries 8 beats in 9 cycles at four lanes (17 in 18 at two).
+
 Internal interfaces
 -------------------
 
@@ -121,8 +150,8 @@ Front end to the rest
      - meaning
    * - ``frame_start``
      - ingest, all
-     - first beat of a frame taken; ``frame_ctx`` is valid from this cycle
-       and held until the next ``frame_start``
+     - first beat of a frame taken. ``frame_ctx`` is valid from this cycle
+       and held until the next ``frame_start``.
    * - ``frame_ctx``
      - ingest, all
      - ``frame_ctx_t``: CORESET id, slot, that CORESET's configuration, the
@@ -139,8 +168,8 @@ Front end to the rest
        ``est_done`` until ``eq_release``
    * - ``eq_release``
      - equalizer, ingest
-     - the RE buffer and estimate memory have been read; ingest may take the
-       next frame
+     - the RE buffer and estimate memory have been read, and ingest may take
+       the next frame
    * - ``eq_claim``, ``eq_claim_half``
      - equalizer, candidates
      - equalization starts writing into half ``eq_claim_half``, which
@@ -157,10 +186,10 @@ Front end to the rest
    * - ``llr_wr_en``, ``llr_wr_bank``, ``llr_wr_addr[5:0]``,
        ``llr_wr_data[255:0]``
      - equalizer, top
-     - LLR write; the address includes the half
+     - LLR write, with the half in the address
    * - ``llr_rd_en[2:0]``, ``llr_rd_addr[2:0][5:0]``
      - candidates, top
-     - bank reads (edge E0); never in a write cycle
+     - bank reads (edge E0), never in a write cycle
    * - ``llr_rd_data[2:0][255:0]``
      - top, crossbar
      - macro outputs (edge E1 to E2)
@@ -175,18 +204,206 @@ Front end to the rest
 The RE-buffer and estimate-memory ports of the front end and of the
 equalizer are multiplexed in the top by ``eq_active``. Ingest writes at most
 one RE-buffer word per cycle (``rebuf_we[3:0]``, ``rebuf_waddr``,
-``rebuf_wdata``); the equalizer reads with one address per bank
+``rebuf_wdata``), and the equalizer reads with one address per bank
 (``rebuf_re[3:0]``, ``rebuf_raddr[3:0]``). The estimator and the equalizer
 each have a full port on the estimate memory (``ce``, ``we``, ``addr``,
 ``wdata``) and share its read data.
 
-Each LLR half has a context in the candidate unit: the frame context, ``Y``
-and ``Y mod floor(N_CCE / AL)`` for the five levels. The candidate unit keeps
-one pending context, filled at ``frame_start`` (hashing starts there), moved
-into the claimed half at ``eq_claim`` and completed when hashing ends, and
-dropped at ``frame_drop``. A half is released when the beat with its
+Ingest, pilot generator and estimator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame sizes are set three cycles after ``frame_start`` and held until
+the next one. The pilot signals describe the beat in ingest's input
+register, and a beat is a pilot beat when it carries subcarrier 1, 5 or 9
+(beats 0, 2 and 4 of an RB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``frame_good``
+     - ingest, estimator
+     - the last beat came exactly on beat ``E`` of a usable CORESET, so the
+       finalize pass may start
+   * - ``frame_regs_used[7:0]``
+     - ingest, estimator
+     - ``6 N_CCE``, the REGs that the pass reads and writes
+   * - ``frame_bundles[6:0]``
+     - ingest, estimator
+     - ``N_B``
+   * - ``frame_bundle_size[2:0]``
+     - ingest, estimator
+     - ``L`` (2, 3 or 6)
+   * - ``frame_cces[5:0]``
+     - ingest, estimator
+     - ``N_CCE``
+   * - ``frame_all_contiguous``
+     - ingest, estimator
+     - precoder granularity of all contiguous RBs
+   * - ``gen_start``
+     - ingest, pilot generator
+     - a symbol's first beat was taken. The generator is seeded for
+       ``gen_symbol`` and jumped to the CORESET's first CRB.
+   * - ``gen_symbol[3:0]``
+     - ingest, pilot generator
+     - symbol index ``l`` from ``re_tuser`` of that beat
+   * - ``gen_ready``
+     - pilot generator, ingest
+     - the generator is positioned. It is low in the cycle of
+       ``gen_start``.
+   * - ``pilot_valid``
+     - ingest, estimator and pilot generator
+     - the input register holds a pilot beat. The generator steps by one
+       pilot on it.
+   * - ``pilot_index[1:0]``
+     - ingest, estimator
+     - pilot ``k`` of the RB (0 to 2)
+   * - ``pilot_data[63:0]``
+     - ingest, estimator
+     - RE 1 of the beat, both antennas
+   * - ``pilot_reg[7:0]``
+     - ingest, estimator
+     - REG ``r`` of the pilot
+   * - ``pilot_bundle[5:0]``
+     - ingest, estimator
+     - bundle of the pilot's REG
+   * - ``pilot_fresh``
+     - ingest, estimator
+     - the pilot's RB is the first of its bundle in the CORESET's first
+       symbol, so the bundle's noise sum starts from zero
+   * - ``pilot_sign[1:0]``
+     - pilot generator, estimator
+     - ``c(2m)`` in bit 0 and ``c(2m+1)`` in bit 1 for the current pilot
+
+Candidate unit to crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate unit issues a beat as one or more read groups. The ``issue_``
+signals are registered with ``llr_rd_en`` at edge E0 and travel with the
+read down the crossbar's pipeline. Beats are numbered modulo 16, and the
+candidate unit keeps the last eight in a buffer until the output register
+has taken them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``issue_valid``
+     - candidates, crossbar
+     - a read group was issued
+   * - ``issue_slot_load[5:0]``
+     - candidates, crossbar
+     - the REG slots that this group fills
+   * - ``issue_slot_select[5:0][2:0]``
+     - candidates, crossbar
+     - for each slot, bank times 2 plus the REG half (0 for bits 125:0,
+       1 for bits 253:128)
+   * - ``issue_beat_done``
+     - candidates, crossbar
+     - the group is the beat's last, so the beat is complete after it
+   * - ``issue_seq[3:0]``
+     - candidates, crossbar
+     - number of the beat
+   * - ``issue_tag[15:0]``, ``issue_last``
+     - candidates, crossbar
+     - ``cce_tag`` and ``cce_last`` of the beat
+   * - ``issue_final``
+     - candidates, crossbar
+     - the beat is the CORESET's last
+   * - ``xbar_next_seq[3:0]``
+     - crossbar, candidates
+     - number of the beat that the output register takes next. Buffer
+       entries below it are free.
+   * - ``xbar_miss``
+     - crossbar, candidates
+     - the expected beat arrived complete while the output register held
+       and was dropped. The candidate unit reloads it at once and issues
+       its last read after the held beat is taken.
+   * - ``xbar_taken``
+     - crossbar, candidates
+     - the decoder took a beat in the cycle before
+   * - ``xbar_final_taken``
+     - crossbar, candidates
+     - that beat was a CORESET's last, so its LLR half can be released
+
+Each LLR half has a context in the candidate unit: the frame context, the
+hashing results and the five remainders. The half's configuration is copied
+at ``eq_claim``. The hashing of a frame starts after ``frame_start`` when the
+hashing unit is free, and its result goes to the half that the frame claims,
+either when it ends or at the claim. A frame that is dropped before its
+claim loses its job. A half that was claimed before its hashing started is
+hashed later, the oldest first. A half is released when the beat with its
 CORESET's last ``cce_last`` has been taken, or at once when the CORESET has
 no candidate.
+
+Timing of a CORESET
+-------------------
+
+The figures below follow from the RTL, and the measured ones come from the
+testbench's ``test=workload`` run at commit 5e3cf1b (four lanes, full
+CORESETs of 64 RBs by 3 symbols with bundles of six).
+
+**Ingest.** A frame has ``6 N_RB N_sym`` beats. After a symbol's first beat
+ingest holds that beat in its input register, with ``re_tready`` low, while
+the pilot generator is seeded from c_init and jumped to the first CRB. The
+jump takes one step for each 64, 8 or 1 RBs of the offset
+``266 + CRB_START``, at most 25 steps, and with the seed, the two pilot
+steps and the handshake a symbol costs at most 30 extra cycles. The
+configuration check of the frame's first beat runs alongside. A full frame
+therefore takes 1,152 beats and at most 90 further cycles.
+
+**Hashing.** The hashing unit takes at most 47 cycles from its start (see
+Hashing) and runs alongside ingest.
+
+**Finalize pass.** The pass has ``N_B + 1`` periods of ``P = 2L + 2``
+cycles (8 when ``L = 2``, because the divider needs eight cycles a bundle).
+A period has ``L`` slots that read the bundle's REG sums, one that reads its
+noise energy, ``L`` that write the estimates of the bundle before, and one
+that writes the scale of the bundle before. The last period only writes.
+Each used REG is read and written once, and each bundle's noise is read and
+its scale written once, exactly ``2 * 6 N_CCE + 2 N_B`` accesses of the
+estimate memory.
+``est_done`` follows 7 cycles after the pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - full CORESET
+     - ``N_B``
+     - ``P``
+     - pass (cycles)
+     - accesses
+   * - bundles of six
+     - 32
+     - 14
+     - 462
+     - 448
+   * - bundles of three (interleaved)
+     - 64
+     - 8
+     - 520
+     - 512
+
+**Equalization.** 873 cycles at four lanes for a full CORESET, 1,737 at two
+(``equalize_cycles``), that is 1,728 data REs at ``EQ_LANES / 2`` REs a
+cycle and 9 cycles of fill.
+
+**Back-pressure and interval.** ``re_tready`` falls after a frame's last
+beat and rises again when the equalizer has read the RE buffer, which is a
+few cycles before its last LLR write. In the workload run it was low for
+1,339 cycles after a full frame (``ingest_wait_cycles``), and full CORESETs
+were taken every 2,565 cycles (``coreset_interval_cycles``).
+
+The assembly of a CORESET overlaps the ingest and equalization of the next,
+and gives up one cycle to each LLR word that the equalization writes (96
+for a full CORESET). A CORESET whose assembly takes longer than the interval
+(with many sets, up to 2,480 beats) keeps its half longer. The equalizer of
+the next-but-one frame then waits for that half, and ``re_tready`` stays low
+until it is free.
 
 CCE read path
 -------------
@@ -202,36 +419,85 @@ word ``j`` of each bank, so one read of all three banks gives a beat.
    * - E0
      - address registers at the banks load (issue)
    * - E1
-     - macros latch the address, data out about 240 ps later
+     - macros latch the address, data out about 240 ps later (218 ps in
+       the typical view, derated by 10%, an estimate)
    * - E2
      - bank registers capture 768 bits beside the macro pins
    * - E3
-     - slot registers: each of six 126-bit slots selects one of six REG
-       halves
+     - slot registers, where each of six 126-bit slots selects one of six
+       REG halves
    * - E4
      - output registers at the east edge drive ``cce_data``
 
 That is four cycles from issue to the port, and a fifth is kept in reserve
-for wire. The bound of five cycles is an assertion in the RTL. A CCE that
-needs more than one word of a bank takes one cycle for each, and the slot
-registers fill over those cycles. The output register holds its beat while
-``cce_valid`` is high and ``cce_ready`` low, the beats behind it are dropped,
-and the candidate unit issues them again, in order, once the held beat is
-taken. ``cce_ready`` reaches only the output register's clock-gate enable and
-the replay control.
+for wire. The bound of five cycles is an assertion in the crossbar. A CCE
+that needs more than one word of a bank takes one cycle for each, and the
+slot registers fill over those cycles. The output register holds its beat
+while ``cce_valid`` is high and ``cce_ready`` low, the beats behind it are
+dropped, and the candidate unit issues them again, in order, once the held
+beat is taken. ``cce_ready`` reaches only the output register's clock-gate
+enable and the replay control.
 
 Hashing
 -------
 
-``Y_p,n_s`` is ``A^(n_s+1) * RNTI mod 65537``. We compute the power by
-square and multiply over the nine bits of ``n_s + 1``, three cycles for each
-product (a two-stage 16x17 multiply, then the reduction
-``x mod 65537 = (x[15:0] - x[32:16]) mod 65537``). With the five remainders
-``Y mod floor(N_CCE / AL)`` the pending context is complete within 100 cycles
-of ``frame_start``. The next ``frame_start`` comes more than 100 cycles
-later (36 beats of the smallest CORESET, then its finalize pass and the 54
-cycles of its equalization), and an assertion in the candidate unit checks
-this.
+``Y_p,n_s`` is ``A_p^(n_s+1) * RNTI mod 65537``. ``pdcch_hash`` computes the
+power by square and multiply over the nine bits of ``n_s + 1``. The squares
+``A_p^(2^k) mod 65537`` are constants for each of the three values of
+``A_p``, so each bit costs one product, or a product by 1 where the bit is
+clear. A product takes three cycles (a two-stage 16x17 multiply, then the
+reduction ``x mod 65537 = (x[15:0] - x[32:16]) mod 65537``).
+
+A job runs in three parts, 47 cycles at most. The products are skipped when
+every active set of the CORESET is common, and the job then takes 20 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - result
+   * - derive
+     - 3
+     - ``N_CCE``, ``N_B`` and the interleaver columns ``C``
+   * - products
+     - 27
+     - ``Y``, nine steps of three cycles
+   * - division
+     - 17
+     - ``Y mod floor(N_CCE / AL)`` for the five levels and
+       ``n_shift mod N_B``, by restoring division of one bit a cycle
+
+LLR scaling
+-----------
+
+An LLR is ``v * scale_b`` rounded by ``LLR_SHIFT`` bits and limited to
+plus or minus 63. The scale is inversely proportional to the bundle's noise
+energy, so the LLRs grow in proportion to the SNR, and each 3 dB calls for
+one more step of ``LLR_SHIFT``. The reset value of 15 suits an SNR of about
+10 dB. At 20 dB it saturates most LLRs, and 17 or 18 suits better. The host
+sets ``LLR_SHIFT`` for its operating point, and each CORESET keeps the value
+of its snapshot.
+
+A scratch bench around the reference model, which is not kept in the
+repository, gave these figures for QPSK with ``|h| = 1`` on both antennas
+(200 frames of 48 RBs by 2 symbols):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR
+     - ``LLR_SHIFT``
+     - LLRs saturated
+   * - 10 dB
+     - 15
+     - none (mean ``|LLR|`` of 16)
+   * - 20 dB
+     - 15
+     - 100%
+   * - 20 dB
+     - 17
+     - 2.4%
 
 Clocks and resets
 -----------------
@@ -241,11 +507,289 @@ two-stage synchronizer, which ``test_mode`` bypasses. All other registers
 have synchronous resets or none, because ASAP7 has no scan flop with an
 asynchronous reset. While the synchronized core reset is low, every clock
 gate's enable is forced on, so held registers (the CCE output register
-among them) take their reset values. ``re_tready``, ``cce_valid`` and
-``ring_out_valid`` are ANDed with their synchronized resets in the top, so
-they fall as the reset pin falls.
+among them) take their reset values. ``re_tready`` and ``cce_valid`` are
+ANDed with the synchronized core reset in the top, so they fall as the reset
+pin falls. ``ring_out_valid`` is a register of the ring node, reset by the
+synchronized ring reset, so it falls at the first ``ring_clk`` edge after
+the ring reset pin falls.
 
 The configuration crosses from ``ring_clk`` to ``core_clk`` as a snapshot
 held stable while a request is high, with a four-phase handshake (three
 synchronizer stages into ``core_clk``, two into ``ring_clk``). Status
 crosses back the same way, continuously. No other signal crosses.
+
+Scan
+~~~~
+
+The block has full scan in 16 chains, with ``scan_in[15:0]``,
+``scan_out[15:0]``, ``scan_en`` and ``test_mode``. The RTL ties
+``scan_out`` low, and the chains are built in the layout:
+
+* After the floorplan and power grid, every flop is rebuilt on its SDFH twin
+  under the same name, with its scan enable on ``scan_en``. The four flops
+  of the reset synchronizers have an asynchronous reset, have no scan twin
+  and stay outside the chains.
+* Every clock gate's test enable is ``scan_en``. The gates of the RTL have
+  it from their wrapper, and those that synthesis infers are moved onto it.
+* After the first global placement the flops are stitched by location. They
+  are cut by height into 16 bands of equal count, within one flop. A chain
+  starts at its ``scan_in`` on the west edge, takes the ``ring_clk`` flops
+  of its band, runs east through the lower half of the band's ``core_clk``
+  flops and back west through the upper half to its ``scan_out``.
+* Where a chain passes from ``ring_clk`` to ``core_clk`` flops, a lockup
+  latch on the last ``ring_clk`` flop's clock holds the bit for half a
+  cycle.
+* A flop that takes data from the other clock (a synchronizer's first stage
+  or a register of held crossing data) never ends a chain, so no scan
+  output starts a crossing.
+* Each scan port has its own buffer beside the pin.
+
+In shift mode ``scan_en`` and ``test_mode`` are high, the resets are held
+released, and both clocks run at 10 ns from one tester source, so the
+passage from ``ring_clk`` to ``core_clk`` flops is timed for setup and hold.
+
+Placement run p2 gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - p2
+   * - flops swapped to SDFH
+     - 10,168 (9,155 on ``core_clk``, 1,013 on ``ring_clk``)
+   * - flops outside the chains
+     - 4 (reset synchronizers, asynchronous reset)
+   * - chain length
+     - 635 to 636 flops
+   * - lockup latches
+     - 9
+   * - inferred clock gates moved onto ``scan_en``
+     - 33
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core holds the synthesized cells and the macros at 46% utilization, in
+a rectangle of about 2:1, long east to west. Its height is rounded to a
+multiple of 2.16 um (eight rows), so that the core's top lies on the M4
+track grid and macros flush with it keep their pins on tracks. The width is
+rounded to the 0.054 um site. The die adds a margin of 2.16 um on every
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - four lanes
+   * - standard cells after synthesis
+     - 6,805.5 um2
+   * - macros (4 x 16.72 x 84.0, 16.72 x 42.0, 3 x 33.25 x 46.8 um)
+     - 10,988.5 um2
+   * - core area at 46%
+     - 38,683 um2
+   * - core height, ``sqrt(area / 2)`` rounded to 2.16 um
+     - 138.24 um (64 x 2.16)
+   * - core width
+     - 279.83 um
+   * - die
+     - 284.15 x 142.56 um
+   * - utilization after scan swap and placement (p2)
+     - 49.2%
+
+Columns and macros
+~~~~~~~~~~~~~~~~~~
+
+The layout follows the data flow from west to east. Every column between
+macros or beside a core edge gets at least the 14 um macro gap, and the
+equalizer column also holds the estimate memory beside it. The macros take
+133.38 um of the width, the least column widths 86.72 um, and the 59.73 um
+left is shared out as the table shows. The placer puts the logic into its
+column from the connections. No region is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, west to east
+     - share of the rest
+     - width (um)
+     - contents
+   * - I/O band
+     - 0.15
+     - 23.0
+     - RE input registers, ring node and configuration, reset
+       synchronizers, scan ports
+   * - RE buffer banks 0 and 1
+     -
+     - 33.44
+     - flush north, back edges abutted, bank 0 (R0) pins west toward
+       ingest, bank 1 (MY) pins east
+   * - RE write channel
+     - 0.10
+     - 20.0
+     - banks 1 and 2 face each other across it
+   * - RE buffer banks 2 and 3
+     -
+     - 33.44
+     - flush north, bank 2 (R0) pins west, bank 3 (MY) pins east toward
+       the equalizer
+   * - equalizer
+     - 0.35
+     - 51.6
+     - estimate memory (MY, pins east) flush south at its west side, the
+       lanes east of it
+   * - LLR banks 0 and 1
+     -
+     - 33.25
+     - one column (MY, pins east), bank 0 flush north, bank 1 flush south,
+       the LLR write buffer and the candidate unit in the 44.64 um between
+   * - crossbar
+     - 0.30
+     - 31.9
+     - bank and slot registers between the pins of all three LLR banks
+   * - LLR bank 2
+     -
+     - 33.25
+     - R0, pins west, in the middle of the height (45.7 um above and
+       below). The crossbar's outputs pass north and south of it and over
+       it on M5 to M7.
+   * - east band
+     - 0.10
+     - 20.0
+     - output registers, ``cce_ready`` logic, CCE pins
+
+Ingest and the estimator sit in the strip south of the RE buffer, which
+keeps the east-west datapath off the macros' tracks. Three LLR banks in one
+column would need 140 um of height abutted, or 168 um with the 14 um
+channels, more than the 138.24 um core. Two banks in one column need 107.6
+um, so the arrangement fits any core height from about 110 um and the outline
+can follow the utilization.
+
+Every macro has its pins as M4 stubs on its west edge in R0, and is placed
+in R0 or MY so that they face west or east. A macro abuts another on its back edge, stands flush with a core edge, or
+keeps at least 14 um from the next macro and from the core edge. The
+floorplan script puts a hard blockage into any narrower gap, since its rows
+would be too short for taps and routes. At this size no gap needs one.
+
+Pins
+~~~~
+
+Pins are on M4, on the west and east edges only. The west edge carries the
+clocks, resets, RE stream and ring. The scan ports are also on the west
+edge, each at the band of height of its chain. The east edge carries the
+CCE link in slot order from south to north (``cce_data[377:0]``, then
+``cce_valid``, ``cce_ready``, ``cce_last`` and ``cce_tag``, then
+``cce_data[755:378]``), 775 pins over the whole edge at a pitch of 0.178 um.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+   * - M5
+     - straps, also over the macros onto their M4 supply pins
+     - 0.12, 5.4
+   * - M6
+     - straps
+     - 0.288, 5.4
+   * - M8
+     - mesh, each strap centred on an M6 strap of its net
+     - 1.6, 16.2
+   * - M9
+     - mesh, the block's supply pins
+     - 1.6, 16.2
+
+The mesh pitch is three M6 pitches. The 8.1 um from an M8 strap to the next
+one of the other net is then three times the 2.7 um between M6 straps of
+opposite nets, so every M8 strap lies over an M6 strap of its own net.
+Signals route on M1 to M7 (the router uses M2 to M7 with M1 for cell pins,
+and the clock M4 to M7). M8 and M9 carry power only.
+
+For static IR analysis we take each fakeram_256x128 at 1.4 mW, each
+fakeram7_64x256 at 1.1 mW and the fakeram_256x64 at 0.7 mW, 9.6 mW for the
+eight macros. These are estimates, because the macro views are typical only.
+The specification's limit is a static drop of 2% per rail.
+
+Timing plan
+-----------
+
+``core_clk`` is closed at SS, 0.63 V, 100 C with 28 ps setup and 8 ps hold
+uncertainty and 5% OCV. A stage has about 735 ps of library delay at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - scan-flop clock-to-output, derated
+     - about -99
+   * - setup
+     - -25
+   * - clock OCV
+     - -15
+   * - left for data, divided by 1.05 for the data derate
+     - about 735
+
+Multipliers are pipelined over at least two stages, and nothing relies on
+retiming. The scale of the RE's bundle is registered once per lane. The
+placed design, with scan flops, clock gates, OCV and uncertainty, must be
+within 47 ps (5% of the period) of meeting setup before routing starts.
+The macro arcs are derated by 10% either way instead of 5%, because their
+views are typical only, and every slack through a macro is an estimate.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival, with a BUFx2_ASAP7_75t_L
+driving each input and 5 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - func mode
+     - shift mode
+   * - RE stream, in and ``re_tready`` out
+     - 380 ps
+     - 3 ns
+   * - CCE link, out and ``cce_ready`` in
+     - 420 ps
+     - 3 ns
+   * - register ring
+     - 5 ns on ``ring_clk``
+     - 3 ns
+   * - scan ports
+     - 380 ps in, 420 ps out
+     - 3 ns
+   * - resets
+     - 941 ps to the synchronizers, no hold check
+     - held released
+
+Data ports are registered at the edges. ``re_tvalid``, ``re_tlast`` and
+``cce_ready`` also reach a few gates of control and clock-gate enables in
+what the budget leaves (561 ps and 521 ps), and ``re_tready`` and
+``cce_valid`` leave a register through the reset gate.
+
+SRAM hold
+~~~~~~~~~
+
+The macros' address and data inputs have about 50 ps of hold. We plan to tap
+the SRAM clock pins about 60 ps ahead of the register leaves, so that few
+hold buffers are needed. The macro read stage loses little by it, because
+the macro's output delay leaves most of the cycle. The advance shrinks to
+about 30 ps at FF, so hold into the macros is checked at FF and buffered
+where it fails. These figures rest on the typical-only views and are
+estimates. The advance is part of the clock tree, which is not built yet.

@@ -123,8 +123,8 @@ module pdcch_ring (
     end
   end
 
-  // ring_out_valid falls with the asynchronously asserted reset, not at the next edge
+  // The ring port is registered only, so the reset pin reaches no port without a clock.
   assign ring_out_data = out_data_q;
-  assign ring_out_valid = out_valid_q && rst_n;
+  assign ring_out_valid = out_valid_q;
 
 endmodule

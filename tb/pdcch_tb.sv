@@ -344,6 +344,7 @@ module pdcch_tb;
   logic [7:0] ring_seen_data [256];
   bit ring_seen_valid [256];
   bit ring_in_was_valid = 1'b0;
+  bit ring_rst_was_low = 1'b0;               // the ring reset was low at the last edge
 
   initial begin : ring_monitor
     for (int i = 0; i < 256; i++) begin
@@ -355,14 +356,15 @@ module pdcch_tb;
       ring_seen_valid[ring_cycle % 256] = ring_out_valid;
       ring_seen_data[ring_cycle % 256] = ring_out_data;
       if (armed) begin
-        if (!ring_rst_n && ring_out_valid) begin
-          fail("ring_out_valid high while the ring reset is asserted");
+        if (!ring_rst_n && ring_rst_was_low && ring_out_valid) begin
+          fail("ring_out_valid high after a ring_clk edge in the ring reset");
         end
         if (ring_out_valid && !ring_in_was_valid) begin
           fail("ring_out_valid without a byte on ring_in one cycle before");
         end
       end
       ring_in_was_valid = ring_in_valid;
+      ring_rst_was_low = !ring_rst_n;
     end
   end
 
@@ -655,9 +657,10 @@ module pdcch_tb;
     @(posedge ring_clk);
     #3.1;
     ring_rst_n = 1'b0;
+    @(posedge ring_clk);
     #0.02;
     if (ring_out_valid) begin
-      fail("ring_out_valid did not fall with the ring reset");
+      fail("ring_out_valid did not fall at the first ring_clk edge of the ring reset");
     end
     ring_regs = reset_image();
     commit_image = core_image;
