@@ -34,3 +34,11 @@ $(BUILD)/equiv/$(EQUIV_STAGE)/verdict: $(FLOW_STAMPS)/eqcheck_$(EQUIV_STAGE).sum
 	  --wall $(EQUIV_WALL_S) --threads $(THREADS)
 	cd $(EQUIV_JOB) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { tail -n 20 eqcheck.out; exit 1; }
 	grep -h "Verdict" $(EQUIV_JOB)/eqcheck.out | tee $@
+
+# PRESENCE
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) openroad verilator python3 signoff; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(EQUIV_VERSION)"
