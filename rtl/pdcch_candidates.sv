@@ -42,7 +42,6 @@ module pdcch_candidates
 
   // TYPES
   typedef struct packed {
-    logic [1:0]  coreset_id;
     logic [3:0]  number;                      // configured CORESET number, for hashing
     logic [7:0]  slot;
     logic [15:0] rnti;
@@ -265,6 +264,7 @@ module pdcch_candidates
 
   // HALF CONTEXTS
   hash_job_t [1:0]  half_job;
+  logic [1:0][1:0]  half_coreset;
   logic [1:0]       half_interleaved;
   set_list_t [1:0]  half_sets;
   half_hash_t [1:0] half_hash;
@@ -287,7 +287,6 @@ module pdcch_candidates
   logic [4:0][4:0]  hash_y_mod;
 
   assign frame_sets = sets_of(frame_ctx.coreset_id, frame_ctx.set);
-  assign frame_job.coreset_id = frame_ctx.coreset_id;
   assign frame_job.number = frame_ctx.cs.number;
   assign frame_job.slot = frame_ctx.slot;
   assign frame_job.rnti = frame_ctx.rnti;
@@ -303,6 +302,7 @@ module pdcch_candidates
     logic       cfg_gclk;
     logic       hash_gclk;
     hash_job_t  job_q;
+    logic [1:0] coreset_q;
     logic       interleaved_q;
     set_list_t  sets_q;
     half_hash_t hash_q;
@@ -318,11 +318,13 @@ module pdcch_candidates
 
     always_ff @(posedge cfg_gclk) begin
       job_q <= frame_job;
+      coreset_q <= frame_ctx.coreset_id;
       interleaved_q <= frame_ctx.cs.interleaved;
       sets_q <= frame_sets;
     end
 
     assign half_job[h] = job_q;
+    assign half_coreset[h] = coreset_q;
     assign half_interleaved[h] = interleaved_q;
     assign half_sets[h] = sets_q;
 
@@ -840,7 +842,7 @@ module pdcch_candidates
   assign x4_shift_mod = half_hash[x3_id.id.half].shift_mod;
   assign x4_n_bundles = half_hash[x3_id.id.half].n_bundles;
   assign x4_size = half_job[x4_id.id.half].size_code;
-  assign x4_coreset = half_job[x4_id.id.half].coreset_id;
+  assign x4_coreset = half_coreset[x4_id.id.half];
 
   always_comb begin
     case (x2_size)

@@ -213,9 +213,34 @@ module pdcch_hash
     endcase
   endfunction
 
+  // The factor of the next step is registered in the last cycle of the step
+  // before it, so that the table lookup stays out of the multiplier stage.
   logic [15:0] factor;
+  logic [15:0] factor_next;
+  logic [3:0]  factor_step;
+  logic        factor_gclk;
 
-  assign factor = job_exponent[step] ? power_factor(job_class, step) : 16'd1;
+  assign factor_step = (state == HASH) ? step + 4'd1 : 4'd0;
+
+  always_comb begin
+    factor_next = 16'd1;
+    for (int k = 0; k < 9; k++) begin
+      if ((factor_step == 4'(k)) && job_exponent[k]) begin
+        factor_next = power_factor(job_class, 4'(k));
+      end
+    end
+  end
+
+  pdcch_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      ((((state == DERIVE) || (state == HASH)) && (phase == 2'd2)) || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (factor_gclk)
+  );
+
+  always_ff @(posedge factor_gclk) begin
+    factor <= factor_next;
+  end
 
   function automatic logic [16:0] reduce_65537(input logic [32:0] x);
     logic [17:0] difference;

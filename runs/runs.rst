@@ -41,3 +41,14 @@ are ideal. Area is the placed standard-cell area plus macros.
      - not routed
      - 18,993 (core 279.83 x 138.24 um, 49% utilization)
      - *Equalizer lanes*
+   * - p3, four lanes
+     - e26b1e6 (ring output registered)
+     - detailed placement
+     - 44,856
+     - +33.9
+     - 0
+     - +17.4
+     - not routed
+     - not routed
+     - as p2
+     - none; the early sign-off check passes on its stitched layout
