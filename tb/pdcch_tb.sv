@@ -267,9 +267,12 @@ module pdcch_tb;
   longint drop_start = -1;
   bit cce_held = 1'b0;
   cce_beat_t cce_held_beat;
+  longint replay_from = -1;                // a held beat was taken here and its CORESET has more beats
+  int replay_frame = -1;
 
   function automatic void cce_monitor();
     cce_beat_t now;
+    int frame_taken;
     if (!armed) begin
       return;
     end
@@ -281,8 +284,20 @@ module pdcch_tb;
         fail("re_tready high while the core reset is asserted");
       end
       cce_held = 1'b0;
+      replay_from = -1;
       return;
     end
+
+    // The beats behind a held one are read again from the LLR store once it is taken
+    if (replay_from >= 0) begin
+      if (cce_valid) begin
+        replay_from = -1;
+      end else if (core_cycle - replay_from > 10) begin
+        fail($sformatf("frame %0d: no beat within 10 cycles after a held beat was taken", replay_frame));
+        replay_from = -1;
+      end
+    end
+
     now.data = cce_data;
     now.tag = cce_tag;
     now.last = cce_last;
@@ -294,11 +309,16 @@ module pdcch_tb;
                        scoreboard::tag_text(cce_held_beat.tag), scoreboard::tag_text(cce_tag)));
       end
     end
+    if (cce_valid && cce_ready) begin
+      frame_taken = scoreboard::expect_frame.size() > 0 ? scoreboard::expect_frame[0] : -1;
+      scoreboard::take(now);
+      if (cce_held && scoreboard::expect_frame.size() > 0 && scoreboard::expect_frame[0] == frame_taken) begin
+        replay_from = core_cycle;
+        replay_frame = frame_taken;
+      end
+    end
     cce_held = cce_valid && !cce_ready;
     cce_held_beat = now;
-    if (cce_valid && cce_ready) begin
-      scoreboard::take(now);
-    end
   endfunction
 
   function automatic void cce_drive_ready();
@@ -1092,6 +1112,35 @@ module pdcch_tb;
     void'(stream::queue_frame(image_c, stimulus::qpsk_frame(0, 43, 2)));
     void'(stream::queue_frame(image_c, stimulus::qpsk_frame(1, 44, 2)));
     check_status();
+
+    // The same reset, then a commit at once after the release. The core's acknowledge of the
+    // snapshot it took may still be high, and the new commit must not be taken for acknowledged.
+    // It carries the reset values, on which every CORESET is unusable, so a core that kept
+    // snapshot A shows in the beats of the next frame.
+    program_registers(image_a);
+    ring_job_stop = 1'b1;
+    fork
+      ring_send('{8'h80, 8'(ADDR_CONTROL), 8'h01, 8'h00}, out, out_valid);
+      begin
+        while (ring_clk_run) begin
+          @(negedge core_clk);
+        end
+        core_idle(60);
+        ring_rst_n = 1'b0;
+        core_idle(10);
+        ring_clk_run = 1'b1;
+      end
+    join
+    core_image = ring_regs;
+    ring_regs = reset_image();
+    commit_image = core_image;
+    ring_reset_release();
+    commit();
+    void'(stream::queue_bad_frame(image_a, stimulus::qpsk_frame(0, 45, 3)));
+    check_status();
+    configure(image_a);
+    void'(stream::queue_frame(image_a, stimulus::qpsk_frame(1, 46, 2)));
+    check_status();
   endtask
 
   // Commits against back-to-back CORESETs, one CORESET id in consecutive slots, and pending snapshots
@@ -1172,6 +1221,25 @@ module pdcch_tb;
     commit_settle();
     void'(stream::queue_frame(image_a, stimulus::qpsk_frame(1, 56, 1)));
     void'(stream::queue_frame(image_a, stimulus::qpsk_frame(0, 57, 3)));
+    check_status();
+
+    // Slot 255 is the only one that sets bit 8 of n_s + 1, so only it uses the last square of A_p.
+    // One CORESET for each of the three values of A_p, then slots 254 and 255 back to back.
+    image_a = reset_image();
+    for (int p = 0; p < 3; p++) begin
+      coreset_setup_t cs;
+      cs = stimulus::coreset_random_ids(40, 3);
+      cs.number = 3 * stimulus::rng_range(0, 4) + p;
+      put_coreset(image_a, p, cs);
+      put_set(image_a, p, make_set(p, 1'b0, 6, 4, 2, 1, 0));
+    end
+    put_general(image_a, 16, stimulus::rng_range(1, 65535));
+    configure(image_a);
+    for (int p = 0; p < 3; p++) begin
+      void'(stream::queue_frame(image_a, stimulus::qpsk_frame(p, 255, 3)));
+    end
+    void'(stream::queue_frame(image_a, stimulus::qpsk_frame(2, 254, 3)));
+    void'(stream::queue_frame(image_a, stimulus::qpsk_frame(2, 255, 3)));
     check_status();
   endtask
 
