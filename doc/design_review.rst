@@ -163,3 +163,50 @@ Review of the specification
      - Each stated in the interface note.
      - ``test=ring_reset``, ``test=commit``, ``test=frame_errors``,
        ``test=backpressure``
+
+Review of the changes after integration
+---------------------------------------
+
+Four changes followed the specification's review: four equalizer lanes,
+hashing by square and multiply on the configured CORESET number, a
+registered ring output, and a snapshot asked for only after the core reset.
+They were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - A commit's snapshot is still pending when the core reset asserts 5 ns
+       after it, and a later write is not committed. The core took the old
+       commit after the release and stopped asking, so the first frame saw
+       the commit or the later write depending on 15 ns of timing.
+     - The ring marks a snapshot started while the core asks, and the core
+       waits for a marked one.
+     - ``test=core_reset``
+   * - D2
+     - serious
+     - The interface note said that the core asks for its snapshot from the
+       moment its reset asserts, while the RTL asks after the release.
+     - The interface note states the rule of the RTL.
+     - reading
+   * - D3
+     - serious
+     - A ring reset asserted 0.5 ns before an edge resets half of the
+       output byte's bits; the next copy takes a corrupted byte as valid
+       and writes a value nobody sent.
+     - The ring's data register has no reset, so a byte is whole or not
+       valid; ``ring_out_valid`` falls at the first or second edge.
+     - ``test=ring_reset``
+   * - D4
+     - minor
+     - The workload run failed only above 1,800 equalize cycles at four
+       lanes, twice the bound.
+     - The bench holds ``equalize_cycles * eq_lanes`` to 3,600.
+     - ``test=workload``

@@ -338,8 +338,8 @@ Assembly of a CORESET starts only after its last LLR word is written. With
 ``cce_ready`` high and bundles of six, one beat leaves every cycle, across
 candidate, level and set boundaries of one CORESET. While the next CORESET
 is being equalized, one cycle in every ``36 / EQ_LANES`` carries an LLR write
-and no beat is read in it: at two lanes the link carries 17 beats in 18
-cycles. A CCE of interleaved bundles of three or two takes as many cycles as
+and no beat is read in it: at four lanes the link carries 8 beats in 9
+cycles, and at two 17 in 18. A CCE of interleaved bundles of three or two takes as many cycles as
 the largest number of distinct words that it needs from one LLR bank, at
 most two and three cycles. When the next CORESET's LLRs are written and
 hashed before the last beat of the current one is taken, its first beat
@@ -576,15 +576,18 @@ Resets
 asserted, without waiting for a clock edge. Every CORESET in the block is
 dropped, whatever its state, and the status counters restart at 0. The ring,
 its registers and its snapshot are untouched. The reset is released through a
-synchronizer on ``core_clk``. The core asks for a snapshot from the moment
-the reset is asserted, so the ring can serve it while the core is still in
-reset, and the core takes it a few cycles after the release.
-``re_tready`` stays low until a snapshot has arrived after the release. A
-beat offered in the first cycle after the release is therefore taken only
-once that snapshot is in.
+synchronizer on ``core_clk``. In the first cycle after the release the core
+asks for a snapshot, and the ring answers with the registers' values when it
+starts the answer, about three ``ring_clk`` cycles later. A snapshot that a
+commit left pending is applied first if it comes first, but ``re_tready``
+stays low until the answer has arrived, so the first frame always sees the
+registers as they stood after the release. A beat offered in the first cycle
+after the release is therefore taken only once that answer is in.
 
-``ring_rst_n`` alone: ``ring_out_valid`` falls at the first ``ring_clk``
-edge after the reset is asserted and stays low through the reset, the frame
+``ring_rst_n`` alone: ``ring_out_valid`` falls at the first or second
+``ring_clk`` edge after the reset is asserted (the reset pin passes a
+synchronizer) and stays low through the reset. A byte already on its way is
+either forwarded whole or not at all, the frame
 in progress is lost, and the registers return to their reset values.
 A pending commit is cancelled, and so is a waiting one. The core then holds
 either its old snapshot or the committed one, whole and never a mix, and its

@@ -510,8 +510,14 @@ gate's enable is forced on, so held registers (the CCE output register
 among them) take their reset values. ``re_tready`` and ``cce_valid`` are
 ANDed with the synchronized core reset in the top, so they fall as the reset
 pin falls. ``ring_out_valid`` is a register of the ring node, reset by the
-synchronized ring reset, so it falls at the first ``ring_clk`` edge after
-the ring reset pin falls.
+synchronized ring reset, so it falls at the first or second ``ring_clk``
+edge after the ring reset pin falls. The ring's data register has no reset,
+so the next node sees a whole byte or no valid one.
+
+After a core reset the core asks for a snapshot in the first cycle after the
+release. The ring marks the snapshot that it starts while that request
+stands, and the core keeps ``cfg_valid`` low until it has taken a marked one,
+so a commit left pending across the reset cannot stand in for the answer.
 
 The configuration crosses from ``ring_clk`` to ``core_clk`` as a snapshot
 held stable while a request is high, with a four-phase handshake (three

@@ -24,6 +24,7 @@ module pdcch_config_sync
 
   // RING SIDE
   config_t     snap_q;                    // snapshot holding register
+  logic        snap_reply_q;              // the snapshot answers the core's request
   logic        snap_gclk;
   logic        snap_load_q;
   logic        snap_req_q;
@@ -118,9 +119,12 @@ module pdcch_config_sync
     .gclk        (snap_gclk)
   );
 
+  // A snapshot started while the core asks for one is marked as its answer,
+  // so the core keeps asking when it takes an older one first.
   always_ff @(posedge snap_gclk) begin
     if (snap_start) begin
       snap_q <= ring_cfg;
+      snap_reply_q <= want_ring;
     end
   end
 
@@ -148,7 +152,7 @@ module pdcch_config_sync
     end else begin
       snap_ack_q <= snap_req_core;
       released_q <= 1'b1;
-      if (snap_take) begin
+      if (snap_take && snap_reply_q) begin
         want_q <= 1'b0;
       end else if (!released_q) begin
         want_q <= 1'b1;

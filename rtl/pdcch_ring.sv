@@ -113,12 +113,16 @@ module pdcch_ring (
     endcase
   end
 
+  // The data register has no reset: a reset asserted between edges then
+  // leaves either a whole byte or no valid one for the next node.
+  always_ff @(posedge clk) begin
+    out_data_q <= out_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_data_q <= 8'd0;
       out_valid_q <= 1'b0;
     end else begin
-      out_data_q <= out_data;
       out_valid_q <= active;
     end
   end

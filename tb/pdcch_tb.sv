@@ -721,7 +721,7 @@ module pdcch_tb;
     wait_drained();
     check_status();
     read_eq_cycles(eq_cycles);
-    if (eq_cycles < 1728 * 2 / LANES || eq_cycles > 2 * 3600 / LANES) begin
+    if (eq_cycles < 1728 * 2 / LANES || eq_cycles * LANES > 3600) begin
       fail($sformatf("EQ_CYCLES reads %0d for a full CORESET at %0d lanes", eq_cycles, LANES));
     end
 
