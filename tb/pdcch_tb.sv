@@ -847,6 +847,12 @@ module pdcch_tb;
   task automatic test_core_reset();
     image_t image;
     image_t image_b;
+    image_t image_c;
+    frame_setup_t setup;
+    re_beat_t beats [$];
+    logic [7:0] data;
+    int tries;
+    int ring_bytes;
     int first;
     int second;
     int after;
@@ -917,6 +923,79 @@ module pdcch_tb;
     core_reset_release(interrupted, release_cycle);
     void'(stream::queue_frame(image, stimulus::qpsk_frame(1, 17, 3)));
     check_status();
+
+    // Commit of RNTI_LO = A still pending when the core reset comes, then RNTI_LO = B written
+    // without a commit during the reset. Snapshot A can reach the core first after the release,
+    // but the first frame must see B, so its beats are compared with the model on B, and none
+    // may match the model on A where the two differ.
+    setup = stimulus::qpsk_frame(1, 18, 3);
+    stimulus::make_frame(image, setup, beats);
+    tries = 0;
+    do begin
+      image_b = image;
+      image_c = image;
+      image_c[ADDR_RNTI_LO] = 8'(stimulus::rng_next());
+      image_b[ADDR_RNTI_LO] = 8'(stimulus::rng_next());
+      tries++;
+    end while (tries < 100 && (scoreboard::beats_differ(image_b, image_c, beats) == 0 ||
+                               scoreboard::beats_differ(image_b, image, beats) == 0));
+    if (tries >= 100) begin
+      fail("bench: no two RNTI_LO values that give different beats");
+    end
+    note($sformatf("pending commit RNTI_LO 0x%02h, written during the core reset 0x%02h, %0d of the frame's beats differ",
+                   image_c[ADDR_RNTI_LO], image_b[ADDR_RNTI_LO], scoreboard::beats_differ(image_b, image_c, beats)));
+
+    // The core clock stops once byte 2 of the commit is in, before the request can cross
+    ring_write(ADDR_RNTI_LO, image_c[ADDR_RNTI_LO]);
+    fork
+      ring_write(ADDR_CONTROL, 8'h01);
+      begin
+        ring_bytes = 0;
+        while (ring_bytes < 3) begin
+          @(posedge ring_clk);
+          if (ring_in_valid) begin
+            ring_bytes++;
+          end
+        end
+        stop_core_clock();
+      end
+    join
+    commit_image = ring_regs;
+    image_uncertain = 1'b1;
+    ring_read_control(data);
+    if (!data[0]) begin
+      fail("snapshot not pending while the core clock is stopped");
+    end
+
+    core_rst_n = 1'b0;
+    #0.02;
+    if (re_tready) begin
+      fail("re_tready did not fall with the core reset while the core clock was stopped");
+    end
+    scoreboard::forget();
+    ring_write(ADDR_RNTI_LO, image_b[ADDR_RNTI_LO]);
+    ring_read_control(data);
+    if (!data[0]) begin
+      fail("pending snapshot lost in the core reset");
+    end
+    start_core_clock();
+    core_idle(8);
+
+    core_image = ring_regs;
+    commit_image = ring_regs;
+    image_uncertain = 1'b0;
+    after = stream::queue_beats(setup, image_b, beats);
+    scoreboard::set_stale(after, image_c, beats);
+    core_reset_release(-1, release_cycle);
+    wait_frame_started(after);
+    note($sformatf("first beat after the core reset with a commit pending taken %0d cycles after the release",
+                   scoreboard::first_take[after] - release_cycle));
+    check_status();
+    ring_read_control(data);
+    if (data != 8'h00) begin
+      fail($sformatf("CONTROL reads 0x%02h after the core took both snapshots", data));
+    end
+    ring_expect(ADDR_RNTI_LO, image_b[ADDR_RNTI_LO]);
   endtask
 
   // Sends a frame and compares what is forwarded, byte for byte

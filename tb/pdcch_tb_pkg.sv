@@ -679,6 +679,10 @@ package pdcch_tb_pkg;
     static longint burst_prev_gap [int];
     static int burst_cost [int];
 
+    // One frame's beats as the model gives them on a snapshot that the frame must not use
+    static int stale_frame = -1;
+    static cce_beat_t stale_beats [$];
+
     static function string tag_text(input logic [15:0] tag);
       return $sformatf("p%0d set %0d al %0d m %0d cce %0d", tag[1:0], tag[5:2], 1 << tag[8:6], tag[11:9],
                        tag[15:12]);
@@ -731,6 +735,35 @@ package pdcch_tb_pkg;
         expect_total.push_back(expected.size());
         expect_cost.push_back(stimulus::beat_cost(image[number], setup[number].slot, expected[i].tag));
       end
+    endfunction
+
+    // Beats that differ between the model's answers on two snapshots, for the same RE beats
+    static function int beats_differ(input image_t first, input image_t second, input re_beat_t beats[$]);
+      reg_image_t regs;
+      cce_beat_t first_beats [$];
+      cce_beat_t second_beats [$];
+      int levels;
+      int count;
+      model_image(first, regs);
+      void'(pdcch_model::coreset(regs, beats, first_beats, levels));
+      model_image(second, regs);
+      void'(pdcch_model::coreset(regs, beats, second_beats, levels));
+      count = (first_beats.size() > second_beats.size()) ? first_beats.size() - second_beats.size() :
+                                                           second_beats.size() - first_beats.size();
+      for (int i = 0; i < first_beats.size() && i < second_beats.size(); i++) begin
+        if (first_beats[i] != second_beats[i]) begin
+          count++;
+        end
+      end
+      return count;
+    endfunction
+
+    static function void set_stale(input int number, input image_t stale, input re_beat_t beats[$]);
+      reg_image_t regs;
+      int levels;
+      model_image(stale, regs);
+      void'(pdcch_model::coreset(regs, beats, stale_beats, levels));
+      stale_frame = number;
     endfunction
 
     // Core reset: every CORESET in the block is gone and the counters restart
@@ -788,6 +821,11 @@ package pdcch_tb_pkg;
       cost = expect_cost.pop_front();
       if (got != expected) begin
         report_mismatch(got, expected, number, index, total);
+      end
+      if (number == stale_frame && index < stale_beats.size() && stale_beats[index] != expected &&
+          got == stale_beats[index]) begin
+        report::fail($sformatf("frame %0d beat %0d of %0d: %0s matches the model on a snapshot the frame must not use",
+                               number, index, total, tag_text(got.tag)));
       end
 
       if (!burst_first.exists(number)) begin
