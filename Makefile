@@ -11,6 +11,9 @@ help:
 	@echo "make synth        synthesize rtl/ into $(BUILD)/synth/pdcch.v and count its cells"
 	@echo "make floorplan    outline, macros, pins, taps and power grid"
 	@echo "make place        scan insertion, placement, repair and reports"
+	@echo "make cts          clock trees, SRAM clock taps and repair on the tree"
+	@echo "make route        global and detailed routing, fill, final database, DEF and netlist"
+	@echo "make gds          the routed layout merged with the kit's cell layouts"
 	@echo "make picture      doc/images/pdcch_placed.png from the placed design"
 	@echo "make equiv        prove the placed netlist equal to the RTL"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
@@ -93,6 +96,55 @@ floorplan: $(PLACE_DIR)/2_power_grid.odb
 
 place: $(PLACE_DIR)/6_place.odb
 	cat $(PLACE_DIR)/reports/6_place_summary.rpt
+
+# ROUTING STAGES
+# The stages after placement repair at the slow and fast corners together and
+# keep their own settings, so a change there redoes only them.
+ROUTE_DIR := $(BUILD)/route
+ROUTE_COMMON := flow/settings.tcl flow/route_settings.tcl flow/route_load.tcl flow/reports.tcl \
+  constraints/pdcch_func.sdc constraints/pdcch_shift.sdc /opt/signoff/sdc.tcl
+PLATFORM_DIR := $(call settings,platform_dir)
+GDS_LIBS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# $(1) stage, $(2) script in flow/, $(3) the stage's input
+define route_stage
+$(FLOW_STAMPS)/$(1).sum: flow/$(2).tcl $(ROUTE_COMMON) $(3) FORCE
+	$$(call content_stamp,$$(PNR_VERSION) $$(PNR_HOOKS) $$(shell cat $$(PNR_HOOKS)))
+
+$(ROUTE_DIR)/$(1).odb: $(FLOW_STAMPS)/$(1).sum
+	mkdir -p $(ROUTE_DIR)
+	$$(PNR_RUN) flow/$(2).tcl > $(ROUTE_DIR)/$(1).log 2>&1 || { tail -n 20 $(ROUTE_DIR)/$(1).log; exit 1; }
+	grep -h "^[0-9a-z_]*: " $(ROUTE_DIR)/$(1).log || true
+endef
+
+$(eval $(call route_stage,7_cts,cts,$(PLACE_DIR)/6_place.odb))
+$(eval $(call route_stage,8_global_route,global_route,$(ROUTE_DIR)/7_cts.odb))
+$(eval $(call route_stage,9_route,detail_route,$(ROUTE_DIR)/8_global_route.odb))
+$(eval $(call route_stage,10_final,finish,$(ROUTE_DIR)/9_route.odb))
+
+$(ROUTE_DIR)/%.def $(ROUTE_DIR)/%.v $(ROUTE_DIR)/%.spef $(ROUTE_DIR)/reports/%_summary.rpt: $(ROUTE_DIR)/%.odb ;
+
+# Clock pin slew is judged at TT, in a session of that corner alone.
+$(ROUTE_DIR)/reports/10_final_typical.rpt: $(ROUTE_DIR)/10_final.odb flow/typical_report.tcl $(ROUTE_COMMON)
+	$(PNR_RUN) flow/typical_report.tcl > $(ROUTE_DIR)/10_final_typical.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_DIR)/10_final_typical.log; exit 1; }
+
+$(ROUTE_DIR)/pdcch.gds: $(ROUTE_DIR)/10_final.odb scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $(ROUTE_DIR)/10_final.def --lyt $(LAYER_MAP) \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(GDS_LIBS)) --allow-empty 'fakeram.*' --out $@
+
+.PHONY: cts route gds
+cts: $(ROUTE_DIR)/7_cts.odb
+	head -n 1 $(ROUTE_DIR)/reports/7_cts_summary.rpt
+
+ROUTE_REPORTS := $(addprefix $(ROUTE_DIR)/reports/,7_cts_summary.rpt 8_global_route_summary.rpt \
+  9_route_summary.rpt 10_final_summary.rpt 10_final_typical.rpt)
+
+route: $(ROUTE_DIR)/10_final.odb $(ROUTE_REPORTS)
+	head -q -n 1 $(ROUTE_REPORTS)
+
+gds: $(ROUTE_DIR)/pdcch.gds
 
 # PICTURE
 doc/images/pdcch_placed.png: $(PLACE_DIR)/6_place.odb flow/picture.tcl

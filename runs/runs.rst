@@ -3,7 +3,9 @@ Runs
 
 One row per layout run. Slacks are at SS (0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, in func mode. Before the clock tree the clocks
-are ideal. Area is the placed standard-cell area plus macros.
+are ideal. Area is the placed standard-cell area plus macros. From the clock
+tree on, hold is given at SS and FF, and the routed figures are on extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -52,3 +54,25 @@ are ideal. Area is the placed standard-cell area plus macros.
      - not routed
      - as p2
      - none; the early sign-off check passes on its stitched layout
+   * - r1, first route
+     - 03a43ca
+     - routed, filled, GDS
+     - not recorded
+     - +25.2
+     - 0
+     - +17.7 at SS, +7.1 at FF
+     - 0
+     - 0
+     - 19,637 (50.5% utilization)
+     - *Clock tree and shift-mode hold*; sign-off misses hold in shift mode by 39 ps
+   * - r2, ring_clk delayed, shift mode repaired
+     - 5defa0b (snapshot reply bit, ring data register without reset)
+     - routed, filled, GDS
+     - 46,248
+     - +33.7
+     - 0
+     - +19.8 at SS, +6.0 at FF (shift mode +15.2, +6.0)
+     - 0
+     - 0
+     - 19,707 (50.6% utilization)
+     - *Clock tree and shift-mode hold*

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pdcch.v"
-def = "build/place/pdcch_final.def"
+def = "build/route/10_final.def"
 gds = "build/route/pdcch.gds"
 
 [[mode]]
@@ -26,8 +26,76 @@ model = ["tb/macros/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# SCAN
+# The lockup latches get numbered names at the stitch, so this list follows
+# the placed design.
+[[allow]]
+what = "latch"
+names = ["inst5761", "inst5766", "inst5771", "inst5776", "inst5781", "inst5786", "inst5791", "inst5796"]
+reason = "lockup latches where a scan chain passes from ring_clk to core_clk flops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.snap_req_q*"]
+to = ["u_config_sync.u_snap_req_sync.*"]
+stages = 3
+reason = "snapshot request, ring_clk into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.snap_ack_q*"]
+to = ["u_config_sync.u_snap_ack_sync.*"]
+stages = 2
+reason = "snapshot acknowledge, core_clk into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.want_q*"]
+to = ["u_config_sync.u_want_sync.*"]
+stages = 2
+reason = "snapshot wanted after the core reset, core_clk into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.stat_req_q*"]
+to = ["u_config_sync.u_stat_req_sync.*"]
+stages = 2
+reason = "status request, core_clk into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.stat_ack_q*"]
+to = ["u_config_sync.u_stat_ack_sync.*"]
+stages = 3
+reason = "status acknowledge, ring_clk into core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snap_q*"]
+to = ["u_config_sync.cfg_q*"]
+reason = "configuration snapshot, held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snap_reply_q*"]
+to = ["u_config_sync.want_q*"]
+reason = "marks the held snapshot as the answer to the core's request, read only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.stat_q*"]
+to = ["u_config_sync.ring_status_q*"]
+reason = "status snapshot, held while the synchronized request is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizers"
