@@ -132,7 +132,7 @@ proc new_net {name} {
 }
 
 proc add_cell {master name x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] [$::block makeNewInstName $name]]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
@@ -143,7 +143,7 @@ proc add_cell {master name x y} {
 proc port_buffer {port {net NULL}} {
   set bterm [$::block findBTerm $port]
   lassign [$bterm getFirstPinLocation] found x y
-  set buffer [add_cell $::scan(port_buffer) scan_port_buffer $x $y]
+  set buffer [add_cell $::scan(port_buffer) "[string map {[ _ ] {}} $port]_buffer" $x $y]
   set port_net [$bterm getNet]
   if {$port_net eq "NULL"} {
     set port_net [odb::dbNet_create $::block $port]
@@ -175,7 +175,7 @@ foreach order $chains {
     # half a cycle where the chain passes to core_clk registers.
     if {$domain eq $scan(lockup_from) && $flop_domain ne $scan(lockup_from)} {
       lassign [$previous getOrigin] latch_x latch_y
-      set latch [add_cell $scan(lockup_master) scan_lockup $latch_x $latch_y]
+      set latch [add_cell $scan(lockup_master) "scan_lockup_${chain}_$latches" $latch_x $latch_y]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set net [new_net scan_net]

@@ -17,7 +17,10 @@ module pdcch_reset_sync (
     end
   end
 
-  // Scan and ATPG take the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage_q[1];
+  // Scan and ATPG take the reset straight from the pin. Written as an AND-OR
+  // rather than a multiplexer, because a mapped multiplexer kept a term that
+  // let the pin reach the logic with test_mode low; the stages are cleared
+  // whenever the pin is low, so both forms give the same output.
+  assign rst_n_out = stage_q[1] | (test_mode & rst_n_in);
 
 endmodule

@@ -25,11 +25,11 @@ Two changes followed:
 * After the tree is built, BUFx4 cells at the root of the ``ring_clk`` tree
   bring its mean register arrival at SS up to that of ``core_clk``, to within
   half a buffer. This cleared the snapshot paths. Eleven endpoints still
-  missed by up to 7 ps: each chain's first ``ring_clk`` flop behind its
-  ``scan_in`` port, and a few status bits from ``core_clk`` into
+  missed by up to 7 ps: the first ``ring_clk`` flop of some chains, behind
+  their ``scan_in`` ports, and a few status bits from ``core_clk`` into
   ``ring_clk``.
 * The flow now times shift mode in scenes of its own at SS and FF once the
-  tree stands, so both hold repairs see these paths.
+  tree stands, so both hold repairs see these paths. This is run r2.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,7 @@ closely and was not tried.
 What was not checked
 --------------------
 
-The SRAM views are typical only, so every slack through a macro is an
-estimate. The clock check of sign-off and the layout, DRC and LVS groups were
-not part of these runs.
+Sign-off's slack, electrical and clocks checks pass on r2 (setup +41.7 ps at
+SS, hold +5.9 ps at FF, clock slew 34.6 ps at TT, port skew 12.5 ps). The
+SRAM views are typical only, so every slack through a macro is an estimate.
+The placement, routing, DRC and LVS groups of sign-off were not run.

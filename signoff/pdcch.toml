@@ -27,12 +27,19 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
 # SCAN
-# The lockup latches get numbered names at the stitch, so this list follows
-# the placed design.
 [[allow]]
 what = "latch"
-names = ["inst5761", "inst5766", "inst5771", "inst5776", "inst5781", "inst5786", "inst5791", "inst5796"]
+names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from ring_clk to core_clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["re_tuser[14]", "re_tuser[15]"]
+reason = "reserved bits of the stream's user field, which the interface ignores"
+
+[[retimed]]
+registers = ["u_equalizer.*"]
+reason = "synthesis recodes the equalizer's partial-product pipeline registers; the equivalence checker proves the placed netlist equal to the RTL"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
