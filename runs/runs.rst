@@ -76,3 +76,14 @@ parasitics.
      - 0
      - 19,707 (50.6% utilization)
      - *Clock tree and shift-mode hold*
+   * - s1, first full sign-off run on r2
+     - 5defa0b
+     - sign-off
+     - 46,240
+     - +41.7 (sign-off, extracted)
+     - 0
+     - +19.3 at SS, +5.9 at FF (shift +12.4, +5.9)
+     - 0
+     - 16 (M7.W.2)
+     - 19,557 (cells 8,568 and macros 10,988; 50.6% utilization)
+     - *First full sign-off run*

@@ -7,31 +7,38 @@ the channel from the DMRS, equalizes the data REs into 7-bit QPSK LLRs with
 four complex-multiply lanes, and hands the polar decoder one CCE (756 bits)
 per beat for every candidate of up to ten search-space sets. Configuration
 and status travel on an 8-bit register ring with its own clock. The block
-holds eight SRAM macros and about 45,000 cells.
+holds eight SRAM macros and about 46,000 cells.
 
 ![placed layout](doc/images/pdcch_placed.png)
 
-The block is **not signed off**. It is placed at 941 ps on a designed
-floorplan; the clock tree, routing, GDS and the sign-off run come next.
+The block is **not signed off**. It is placed, clock-tree built and routed
+at 941 ps on a designed floorplan, and its first whole sign-off run (s1)
+passed 23 checks and failed five: an unlisted structure item, the core reset
+crossing, 16 DRC markers of one M7 width rule, the register-by-register RTL
+comparison of the equalizer, and the figure record. Each stands in
+`signoff/pending` with its cause; fixes for three of them are in and wait for
+the next whole run.
 
 ## Targets
 
-Figures from commit 5e3cf1b: the bench's `test=workload` run and placement
-run p2 (*Runs* in runs/). Slacks at placement use ideal clocks.
+Sign-off figures come from run s1 (routed layout r2, RTL 5defa0b) and bench
+figures from the `test=workload` run at the same RTL; both are recorded in
+runs/ (*Runs* and *First full sign-off run*).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | met (bench) |
-| CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | met (bench) |
-| setup at SS, func mode | WNS >= 0 | +42.4 ps before the clock tree | open: needs the routed run |
-| hold at SS and FF, all modes | WNS >= 0 | +12.6 ps at SS before the clock tree | open |
-| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | constrained; early check passes | open: needs the routed run |
-| SLVT share | at most 32% of cells | 0% (LVT cells, RVT clock gates) | met at placement |
+| equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | met (sign-off goal) |
+| CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | met (sign-off goal) |
+| setup at SS, all modes | slack >= 0 | +41.7 ps func, +4.6 ns shift | met (sign-off slack) |
+| hold at SS and FF, all modes | slack >= 0 | +5.9 ps worst (FF) | met (sign-off slack) |
+| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | port skew 12.5 ps | met (sign-off sdc, clocks) |
+| SLVT share | at most 32% of cells | no SLVT cell in the flow's libraries | met; own count script still to write |
 | CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | met (bench) |
-| crossbar nets, median routed length | within 1.3 x Manhattan | not routed | open |
-| static IR drop | at most 2% per rail | not analysed | open |
-| utilization at the start | 46% | 46.0% at the floorplan, 49% placed | met |
-| cells | about 52,000 (ceiling 104,000) | 44,856 synthesized | within the ceiling |
+| crossbar nets, median routed length | within 1.3 x Manhattan | not measured | open |
+| static IR drop | at most 2% per rail | 0.96% (estimate: SRAM power) | met (sign-off ir) |
+| DRC and LVS | none beyond a stock block's | LVS clean; 16 M7.W.2 markers | open |
+| utilization at the start | 46% | 46.0% at the floorplan, 50.6% routed | met |
+| cells | about 52,000 (ceiling 104,000) | 46,240 synthesized | within the ceiling |
 
 ## Building and testing
 
