@@ -87,3 +87,14 @@ parasitics.
      - 16 (M7.W.2)
      - 19,557 (cells 8,568 and macros 10,988; 50.6% utilization)
      - *First full sign-off run*
+   * - r3, reset bypass as AND-OR, fixed scan names
+     - 71582fe
+     - routed, filled, GDS; sign-off structure and crossings pass
+     - 46,240
+     - +36.2 (flow, extracted)
+     - 0
+     - +12.6 at SS, +4.9 at FF (shift +4.0, +2.6)
+     - 0
+     - router 0; the deck not run
+     - 19,686 (50.7% utilization)
+     - *First full sign-off run*, causes and fixes

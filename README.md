@@ -15,9 +15,10 @@ The block is **not signed off**. It is placed, clock-tree built and routed
 at 941 ps on a designed floorplan, and its first whole sign-off run (s1)
 passed 23 checks and failed five: an unlisted structure item, the core reset
 crossing, 16 DRC markers of one M7 width rule, the register-by-register RTL
-comparison of the equalizer, and the figure record. Each stands in
-`signoff/pending` with its cause; fixes for three of them are in and wait for
-the next whole run.
+comparison of the equalizer, and the figure record. The structure and crossing
+faults are fixed, and both checks pass on the routed layout r3 of the fixed
+RTL; the other three stand in `signoff/pending` with their causes, for the
+next whole run.
 
 ## Targets
 
