@@ -19,6 +19,8 @@ help:
 	@echo "make clock-report clock latency and port register skew of the routed block at SS, TT and FF"
 	@echo "make check-abstract  a small top finds access to every pin of the abstract LEF"
 	@echo "make worst-paths  the worst ends of the last sign-off run, with logic depth and wire delay"
+	@echo "make cell-report  placed cells by origin, hold cells by the ends they protect, with their timing at FF"
+	@echo "make power-split  the last sign-off run's power by SRAM, clock tree, registers and logic"
 	@echo "make picture      pictures of the placed and the routed design in doc/images"
 	@echo "make equiv        prove the placed netlist equal to the RTL"
 	@echo "make ci-flow      the flow through global placement with its checks, for CI"
@@ -247,6 +249,40 @@ worst-paths: $(ROUTE_DIR)/10_final.odb $(VIEW_DIR)/pdcch.spef flow/worst_paths.t
 	$(call worst_paths,fast,func,FF,hold,5)
 	$(call worst_paths,fast,shift,FF,hold,5)
 
+# The placed cells by origin and the hold cells by the ends that they protect,
+# with the timing of those ends at FF in each mode, and the power of the last
+# whole sign-off run by SRAM, clock tree, registers and logic.
+CELLS_DIR := $(BUILD)/cells
+
+.PHONY: cell-report cell-report-fault power-split power-split-fault
+cell-report: $(ROUTE_DIR)/10_final.odb flow/hold_ends.tcl scripts/cell_report.py
+	mkdir -p $(CELLS_DIR)
+	python3 scripts/cell_report.py --def $(ROUTE_DIR)/10_final.def --ends $(CELLS_DIR)/hold_ends.txt \
+	  > $(CELLS_DIR)/structure.txt
+	for mode in func shift; do \
+	  HOLD_MODE=$$mode HOLD_DESIGN=$(ROUTE_DIR)/10_final.odb HOLD_SPEF=$(ROUTE_DIR)/10_final.spef \
+	  HOLD_ENDS=$(CELLS_DIR)/hold_ends.txt $(PNR_RUN) flow/hold_ends.tcl > $(CELLS_DIR)/hold_ends_$$mode.log 2>&1 \
+	    || { tail -n 20 $(CELLS_DIR)/hold_ends_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/cell_report.py --def $(ROUTE_DIR)/10_final.def \
+	  --timing $(CELLS_DIR)/hold_ends_func.log --timing $(CELLS_DIR)/hold_ends_shift.log | tee $(CELLS_DIR)/cell_report.txt
+
+# The report must fail on a layout with a cell whose name tells no origin.
+cell-report-fault:
+	mkdir -p $(CELLS_DIR)
+	! python3 scripts/cell_report.py --def tests/cases/cell_report/unknown_origin.def > $(CELLS_DIR)/unknown_origin.log 2>&1
+	grep -q "mystery_fix_0 .* has a name of no known origin" $(CELLS_DIR)/unknown_origin.log
+
+power-split: scripts/power_split.py
+	mkdir -p $(CELLS_DIR)
+	python3 scripts/power_split.py $(BUILD)/signoff/$(TOP) | tee $(CELLS_DIR)/power_split.txt
+
+# The split must fail on a power table that lacks most of its instances.
+power-split-fault:
+	mkdir -p $(CELLS_DIR)
+	! python3 scripts/power_split.py tests/cases/cell_report/power_truncated > $(CELLS_DIR)/power_truncated.log 2>&1
+	grep -q "the split adds up to .* not the sign-off's" $(CELLS_DIR)/power_truncated.log
+
 # The hand-off folder takes the views, the report of the last whole sign-off run
 # and the results of the project's own checks, with a manifest of them all.
 HANDOFF_DIR := $(BUILD)/handoff
@@ -388,7 +424,7 @@ model-check:
 early: $(PLACE_DIR)/5_scan_stitch.odb
 	$(call signoff_only,--early $(PLACE_DIR)/5_scan_stitch.def,early)
 
-ci: model-check bench hash-check ci-flow early
+ci: model-check bench hash-check ci-flow early cell-report-fault power-split-fault
 
 # ============================================================================
 # SIGN-OFF
@@ -413,7 +449,7 @@ signoff:
 	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 && result=pass || { result=FAIL; status=1; }; \
 	  echo "own check $$check: $$result" | tee -a $(BUILD)/signoff/own_checks.txt; \
 	done; \
-	for report in clock-report worst-paths; do \
+	for report in clock-report worst-paths cell-report power-split; do \
 	  $(MAKE) $$report > $(BUILD)/signoff/$$report.log 2>&1 && result=written || { result=FAIL; status=1; }; \
 	  echo "report $$report: $$result"; \
 	done; \
