@@ -387,39 +387,43 @@ module pdcch
   end
 
   pdcch_sram_256x128 u_re_buf_0 (
-    .clk   (core_clk),
-    .ce    (g_re_buf[0].ce),
-    .we    (g_re_buf[0].we),
-    .addr  (g_re_buf[0].addr),
-    .wdata (rebuf_wdata),
-    .rdata (rebuf_rdata[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_re_buf[0].ce),
+    .we          (g_re_buf[0].we),
+    .addr        (g_re_buf[0].addr),
+    .wdata       (rebuf_wdata),
+    .rdata       (rebuf_rdata[0])
   );
 
   pdcch_sram_256x128 u_re_buf_1 (
-    .clk   (core_clk),
-    .ce    (g_re_buf[1].ce),
-    .we    (g_re_buf[1].we),
-    .addr  (g_re_buf[1].addr),
-    .wdata (rebuf_wdata),
-    .rdata (rebuf_rdata[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_re_buf[1].ce),
+    .we          (g_re_buf[1].we),
+    .addr        (g_re_buf[1].addr),
+    .wdata       (rebuf_wdata),
+    .rdata       (rebuf_rdata[1])
   );
 
   pdcch_sram_256x128 u_re_buf_2 (
-    .clk   (core_clk),
-    .ce    (g_re_buf[2].ce),
-    .we    (g_re_buf[2].we),
-    .addr  (g_re_buf[2].addr),
-    .wdata (rebuf_wdata),
-    .rdata (rebuf_rdata[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_re_buf[2].ce),
+    .we          (g_re_buf[2].we),
+    .addr        (g_re_buf[2].addr),
+    .wdata       (rebuf_wdata),
+    .rdata       (rebuf_rdata[2])
   );
 
   pdcch_sram_256x128 u_re_buf_3 (
-    .clk   (core_clk),
-    .ce    (g_re_buf[3].ce),
-    .we    (g_re_buf[3].we),
-    .addr  (g_re_buf[3].addr),
-    .wdata (rebuf_wdata),
-    .rdata (rebuf_rdata[3])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_re_buf[3].ce),
+    .we          (g_re_buf[3].we),
+    .addr        (g_re_buf[3].addr),
+    .wdata       (rebuf_wdata),
+    .rdata       (rebuf_rdata[3])
   );
 
   // ESTIMATE MEMORY
@@ -432,12 +436,13 @@ module pdcch
   assign estmem_addr = eq_active ? eq_est_addr : est_addr;
 
   pdcch_sram_256x64 u_est_mem (
-    .clk   (core_clk),
-    .ce    (estmem_ce),
-    .we    (estmem_we),
-    .addr  (estmem_addr),
-    .wdata (est_wdata),
-    .rdata (estmem_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (estmem_ce),
+    .we          (estmem_we),
+    .addr        (estmem_addr),
+    .wdata       (est_wdata),
+    .rdata       (estmem_rdata)
   );
 
   // LLR BANKS
@@ -453,30 +458,33 @@ module pdcch
   end
 
   pdcch_sram_64x256 u_llr_bank_0 (
-    .clk   (core_clk),
-    .ce    (g_llr_bank[0].ce),
-    .we    (g_llr_bank[0].write),
-    .addr  (g_llr_bank[0].addr),
-    .wdata (llr_wr_data),
-    .rdata (llr_rd_data[0])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_llr_bank[0].ce),
+    .we          (g_llr_bank[0].write),
+    .addr        (g_llr_bank[0].addr),
+    .wdata       (llr_wr_data),
+    .rdata       (llr_rd_data[0])
   );
 
   pdcch_sram_64x256 u_llr_bank_1 (
-    .clk   (core_clk),
-    .ce    (g_llr_bank[1].ce),
-    .we    (g_llr_bank[1].write),
-    .addr  (g_llr_bank[1].addr),
-    .wdata (llr_wr_data),
-    .rdata (llr_rd_data[1])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_llr_bank[1].ce),
+    .we          (g_llr_bank[1].write),
+    .addr        (g_llr_bank[1].addr),
+    .wdata       (llr_wr_data),
+    .rdata       (llr_rd_data[1])
   );
 
   pdcch_sram_64x256 u_llr_bank_2 (
-    .clk   (core_clk),
-    .ce    (g_llr_bank[2].ce),
-    .we    (g_llr_bank[2].write),
-    .addr  (g_llr_bank[2].addr),
-    .wdata (llr_wr_data),
-    .rdata (llr_rd_data[2])
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .ce          (g_llr_bank[2].ce),
+    .we          (g_llr_bank[2].write),
+    .addr        (g_llr_bank[2].addr),
+    .wdata       (llr_wr_data),
+    .rdata       (llr_rd_data[2])
   );
 
 endmodule
