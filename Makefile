@@ -433,7 +433,7 @@ ci: model-check bench hash-check ci-flow early cell-report-fault power-split-fau
 # the project's own checks. Every step runs even after a failure, and the target
 # passes only with SIGNOFF PASS and every own check passing. RECORD=1 renews
 # runs/signoff.csv.
-OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim reset-sim hash-check
+OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim scan-capture-sim reset-sim hash-check
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 .PHONY: signoff

@@ -56,3 +56,15 @@ set_input_delay {*}$ring_edge -max 3000 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 3000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# CROSSINGS
+# While scan_en is high no flop takes its D pin, and in capture the tester pulses
+# core_clk and ring_clk in separate cycles (integration notes, scan protocol), so
+# functional data between the clocks has no hold check in this mode. The chains'
+# passage into core_clk through the lockup latches ends on SI pins and stays timed.
+set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set ring_data_pins [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $core_data_pins \
+  -comment "functional data between the clocks, never captured in one tester cycle"
+set_false_path -hold -from [get_clocks core_clk] -to $ring_data_pins \
+  -comment "functional data between the clocks, never captured in one tester cycle"

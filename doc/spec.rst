@@ -96,6 +96,20 @@ clock edge that takes the address and is valid only in that cycle, so it is
 registered in the cycle it appears. A word is never written and read in the
 same cycle of one bank.
 
+Each macro is clocked through a clock gate in its wrapper. The gate's enable
+is the macro's ``ce`` and its test enable is ``scan_en``, as for the other
+gates. The gate's latch is open while the clock is low, so a ``ce`` that is
+high before a rising edge passes that edge, and every access gets its edge.
+A cycle without ``ce`` brings no edge and leaves the read data as it was,
+which no register takes, since read data is taken only in the cycle after
+the access. The macro acts only on edges with ``ce`` high, so it sees
+exactly the accesses that it saw with a free-running clock. Unlike the
+register gates, these gates are not forced open by the core reset, because
+the macros hold nothing that the reset clears. We gate the macros because
+their clock pins drew most of the block's power while the macros are idle
+most of the time (run record "Release 1.1: SRAM clock gates and hold cells
+at their cause").
+
 .. list-table::
    :header-rows: 1
 
@@ -601,6 +615,15 @@ The block has full scan in 16 chains, with ``scan_in[15:0]``,
 * Where a chain passes from ``ring_clk`` to ``core_clk`` flops, a lockup
   latch on the last ``ring_clk`` flop's clock holds the bit for half a
   cycle.
+* Once the clock tree is built, each chain's flops are put in a new order in
+  two segments: the ``ring_clk`` flops up to the one that clocks the lockup
+  latch, and the ``core_clk`` flops from the latch (or the chain's start) up
+  to the chain's last flop. A segment takes the flops of one leaf of the tree
+  after another, the nearest leaf first, and within a leaf the nearest flop
+  next. A hop between two leaves pays their skew and the derate of both
+  branches and then needs a hold buffer, while a hop within a leaf seldom
+  does. Each chain keeps its flops, its ends and its latch, so the lengths
+  stay balanced.
 * A flop that takes data from the other clock (a synchronizer's first stage
   or a register of held crossing data) never ends a chain, so no scan
   output starts a crossing.
@@ -609,6 +632,13 @@ The block has full scan in 16 chains, with ``scan_in[15:0]``,
 In shift mode ``scan_en`` and ``test_mode`` are high, the resets are held
 released, and both clocks run at 10 ns from one tester source, so the
 passage from ``ring_clk`` to ``core_clk`` flops is timed for setup and hold.
+Functional data between the two clocks (the configuration snapshot and the
+status) ends on D pins, which no flop takes while ``scan_en`` is high. In
+capture the tester pulses ``core_clk`` and ``ring_clk`` in separate cycles,
+so such data is never launched and captured by one tester edge. The shift
+constraints therefore leave its hold unchecked, with that reason, and
+``make scan-capture-sim`` shows the protocol on the routed netlist: after a
+capture pulse of one clock, every flop of the other clock unloads unchanged.
 
 Placement run p2 gave these figures:
 

@@ -7,19 +7,144 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAMS OFF THE TREE
-# The tree builder would put the SRAMs on a macro tree of their own, far ahead of
-# the registers. They are taken off and tapped from the register tree afterwards.
+# Each SRAM is clocked through a clock gate of its own. The tree builder would put
+# those gates and the SRAMs on a macro tree of their own, far ahead of the
+# registers, so the gates' clock pins are taken off and tapped from the register
+# tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  [$inst findITerm clk] disconnect
-  lappend srams $inst
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is not clocked by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [$db findMaster $cts(sram_gate)]
+  dict set srams $inst $gate
 }
 
 # TREES
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
   -max_skew $cts(max_skew) -max_slew $cts(max_slew)
 estimate_parasitics -placement
+
+# SCAN CHAINS BY CLOCK BRANCH
+# A chain hop between flops on different leaves of the tree pays the skew and the
+# derate of both branches, and then needs a hold buffer. Each chain keeps its
+# flops, its ends and its lockup latch, and the core_clk flops between them are
+# put in a new order: the leaves in turn, the nearest leaf first, and within a
+# leaf the nearest flop next.
+proc leaf_of {inst} { [[$inst findITerm CLK] getNet] getName }
+
+proc place_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc span {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc chain_figures {insts start} {
+  set length 0
+  set crossings 0
+  set previous ""
+  set here $start
+  foreach inst $insts {
+    set place [place_of $inst]
+    set length [expr {$length + [span $here $place]}]
+    if {$previous ne "" && [leaf_of $previous] ne [leaf_of $inst]} { incr crossings }
+    set previous $inst
+    set here $place
+  }
+  list [expr {$length / double($::dbu)}] $crossings
+}
+
+proc branch_order {insts start} {
+  set groups [dict create]
+  foreach inst $insts { dict lappend groups [leaf_of $inst] $inst }
+  set order {}
+  set here $start
+  while {[dict size $groups]} {
+    set best ""
+    dict for {leaf members} $groups {
+      foreach inst $members {
+        set distance [span $here [place_of $inst]]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+      }
+    }
+    set members [dict get $groups [lindex $best 1]]
+    dict unset groups [lindex $best 1]
+    while {[llength $members]} {
+      set nearest ""
+      foreach inst $members {
+        set distance [span $here [place_of $inst]]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $inst] }
+      }
+      set inst [lindex $nearest 1]
+      lappend order $inst
+      set members [lsearch -all -inline -not -exact $members $inst]
+      set here [place_of $inst]
+    }
+  }
+  return $order
+}
+
+# A segment's flops take the new order, and the cell after the segment follows
+# them. Figures before and after are summed over the chains.
+set before {0 0}
+set after {0 0}
+proc order_segment {segment next} {
+  if {[llength $segment] < 3} { return $segment }
+  set entry [[[lindex $segment 0] findITerm SI] getNet]
+  set driver ""
+  foreach iterm [$entry getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "cts: no driver on the scan input of [[lindex $segment 0] getName]" }
+  set start [place_of $driver]
+  set order [branch_order $segment $start]
+  set ::before [lmap total $::before figure [chain_figures $segment $start] { expr {$total + $figure} }]
+  set ::after [lmap total $::after figure [chain_figures $order $start] { expr {$total + $figure} }]
+
+  set net $entry
+  foreach inst [concat $order [list $next]] {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $order
+}
+
+# The ring_clk flops ahead of a chain's lockup latch form one segment, with the
+# flop that clocks the latch kept last, and the core_clk flops after it another,
+# with the chain's last flop kept at its end.
+set chain_in [open [stage_file 5_scan_stitch chains]]
+set chain_out [open [stage_file 7_cts chains] w]
+foreach line [split [string trim [read $chain_in]] \n] {
+  # Names hold escaped brackets, so the line is split on blanks, not read as a list.
+  set names [lassign [regexp -all -inline {\S+} $line] word chain count]
+  set cells [lmap name $names { $block findInst $name }]
+  set latch [lsearch -glob $names scan_lockup_*]
+  set order {}
+  if {$latch > 1} {
+    lappend order {*}[order_segment [lrange $cells 0 $latch-2] [lindex $cells $latch-1]]
+    lappend order {*}[lrange $cells $latch-1 $latch]
+  } elseif {$latch >= 0} {
+    lappend order {*}[lrange $cells 0 $latch]
+  }
+  lappend order {*}[order_segment [lrange $cells $latch+1 end-1] [lindex $cells end]] [lindex $cells end]
+  if {[llength $order] != [llength $cells]} { error "cts: chain $chain lost cells in the new order" }
+  puts $chain_out "chain $chain [llength $order] [join [lmap inst $order { $inst getName }]]"
+}
+close $chain_in
+close $chain_out
+puts [format "cts: scan hops between clock leaves %d before the new order, %d after; chain wire %.0f um before, %.0f um after" \
+  [lindex $before 1] [lindex $after 1] [lindex $before 0] [lindex $after 0]]
 
 # TIMING ON THE TREE
 source flow/reports.tcl
@@ -43,7 +168,7 @@ puts [format "cts: mean register arrival at SS, core_clk %.1f ps, ring_clk %.1f 
   [mean_clock_arrival core_clk slow] [mean_clock_arrival ring_clk slow]]
 
 # SRAM TAPS
-# Each SRAM gets a buffer of its own beside its clock pin, driven from a net of
+# Each SRAM clock gate gets a buffer of its own beside it, driven from a net of
 # the ungated tree. Of the nearest nets whose driver is early enough, and of the
 # buffer sizes, the pair is kept that brings the pin closest to sram_lead ahead
 # of the mean register arrival at SS, where 10 um of wire counts as 1 ps. The taps
@@ -77,18 +202,21 @@ proc tap {buffer master net} {
 set drivers [tree_drivers [[$block findBTerm core_clk] getNet]]
 set tap_masters [lmap name $cts(tap_buffers) { $db findMaster $name }]
 set taps {}
-foreach sram $srams {
+dict for {sram gate} $srams {
   set pin [$sram findITerm clk]
   set label [string map {. _} [$sram getName]]
   set net [odb::dbNet_create $block ${label}_clock]
   $net setSigType CLOCK
-  $pin connect $net
+  [$gate findITerm CLK] connect $net
   set buffer [odb::dbInst_create $block [lindex $tap_masters 0] ${label}_clock_tap]
   [$buffer findITerm Y] connect $net
-  # Beside the pin, on the side of the logic
+  # Gate beside the macro's clock pin and the buffer beside the gate, on the side
+  # of the logic
   lassign [$pin getAvgXY] found x y
   set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
-  $buffer setLocation [expr {$x + $side * round(1.0 * $dbu)}] $y
+  $gate setLocation [expr {$x + $side * round(1.0 * $dbu)}] $y
+  $gate setPlacementStatus PLACED
+  $buffer setLocation [expr {$x + $side * round(3.0 * $dbu)}] $y
   $buffer setPlacementStatus PLACED
   dict set taps $sram $buffer
 }
@@ -102,7 +230,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set candidates {}
     foreach driver $drivers {
       set arrival [pin_arrival [[$driver getInst] getName]/Y core_clk slow]
-      if {$arrival < $target - 90.0 || $arrival > $target - 15.0} continue
+      if {$arrival < $target - 130.0 || $arrival > $target - 35.0} continue
       lappend candidates [list [distance $driver $x $y] [$driver getNet]]
     }
     set best ""
@@ -132,7 +260,9 @@ detailed_placement
 read_constraints -placement
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
+unset_dont_use [get_lib_cells $repair(hold_cells)]
 repair_timing -hold -hold_margin $repair(hold_margin)
+set_dont_use [get_lib_cells $repair(hold_cells)]
 
 # LEGALIZATION
 detailed_placement

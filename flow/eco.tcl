@@ -50,7 +50,9 @@ set pins_before [net_pins]
 # pad ends that already meet it, which took 1,550 buffers for a single failing
 # end on this block.
 global_route -start_incremental
+unset_dont_use [get_lib_cells $repair(hold_cells)]
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $repair(setup_margin) -max_passes 1
+set_dont_use [get_lib_cells $repair(hold_cells)]
 
 # LEFTOVER ENDS
 # The repair leaves some ends under the margin (RSZ-0064), such as a port input

@@ -26,10 +26,14 @@ set cts(max_slew) 50                     ;# SS; sign-off allows 60 ps at TT
 set cts(sram_lead) 60                    ;# SRAM clock pins ahead of the register leaves
 set cts(ring_delay_buffer) BUFx4_ASAP7_75t_L
 set cts(tap_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(sram_gate) ICGx5_ASAP7_75t_L     ;# each drives one 25 fF macro clock pin
 
 # REPAIR
 set repair(setup_margin) 10
 set repair(hold_margin) 15                ;# ps; see the hold ECO below
+# The kit's delay cells give a hold delay in one cell where a chain of buffers
+# would take several. They are kept out of every other step.
+set repair(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
 # Reserve on each layer for detailed routing. M2 takes the cells' pin access.
