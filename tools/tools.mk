@@ -120,7 +120,8 @@ SCAN_SIM_DIR := $(BUILD)/scansim
 SCAN_SIM_TB := tb/scan_shift_tb.sv
 SCAN_SIM_TIMEOUT_S := 1800
 NETLIST ?= $(BUILD)/route/10_final.v
-SCAN_CHAINS ?= $(PLACE_DIR)/5_scan_stitch.chains
+# The chains are put in their final order on the clock tree.
+SCAN_CHAINS ?= $(BUILD)/route/7_cts.chains
 
 # $(1) netlist, $(2) run name
 define scan_sim_list
@@ -154,6 +155,43 @@ scan-sim-fault: $(NETLIST_CELLS)/cells.f
 	grep -h "^chain\|^SCAN SHIFT" $(SCAN_SIM_DIR)/skipped_flops.log
 	grep -q "^SCAN SHIFT FAIL: 1 of 16 chains$$" $(SCAN_SIM_DIR)/skipped_flops.log
 	grep -Eq "^chain +3: the stream comes back after [0-9]+ cycles" $(SCAN_SIM_DIR)/skipped_flops.log
+
+# SCAN CAPTURE SIMULATION
+SCAN_CAPTURE_DIR := $(BUILD)/scancapture
+SCAN_CAPTURE_TB := tb/scan_capture_tb.sv
+
+$(SCAN_CAPTURE_DIR)/netlist.f: $(NETLIST_CELLS)/cells.f FORCE
+	test -s $(NETLIST) || { echo "missing netlist $(NETLIST)"; exit 1; }
+	test -s $(SCAN_CHAINS) || { echo "missing chain list $(SCAN_CHAINS)"; exit 1; }
+	mkdir -p $(@D)
+	{ cat $(NETLIST_CELLS)/cells.f; printf '%s\n' $(SIM_MACRO_MODELS) $(NETLIST) $(SCAN_CAPTURE_TB); } > $@
+
+# $(1) run name, $(2) options
+scan_capture_run = timeout $(SCAN_SIM_TIMEOUT_S) $(SIM_RUN) -nospecify $(2) -f $(SCAN_CAPTURE_DIR)/netlist.f \
+  --top scan_capture_tb +chains=$(SCAN_CHAINS) > $(SCAN_CAPTURE_DIR)/$(1).log 2>&1
+
+.PHONY: scan-capture-sim scan-capture-sim-fault
+scan-capture-sim: $(SCAN_CAPTURE_DIR)/netlist.f
+	$(call scan_capture_run,netlist,) || { grep -h "^chain\|^[a-z]* capture: \|^SCAN CAPTURE" $(SCAN_CAPTURE_DIR)/netlist.log \
+	  || tail -n 20 $(SCAN_CAPTURE_DIR)/netlist.log; exit 1; }
+	grep -h "^[a-z]* capture: \|^SCAN CAPTURE" $(SCAN_CAPTURE_DIR)/netlist.log
+	grep -q "^SCAN CAPTURE PASS: " $(SCAN_CAPTURE_DIR)/netlist.log
+
+# The check must fail when the ring capture pulses core_clk as well, which changes
+# core bits while the core capture before it stays correct. It must also fail when
+# scan_en stays high through both captures, so that the pulsed flops shift instead
+# of taking D.
+scan-capture-sim-fault: $(SCAN_CAPTURE_DIR)/netlist.f
+	! $(call scan_capture_run,both_clocks,+both_clocks_in_ring_capture)
+	grep -h "FAIL" $(SCAN_CAPTURE_DIR)/both_clocks.log
+	grep -q "^SCAN CAPTURE FAIL: [1-9][0-9]* checks failed$$" $(SCAN_CAPTURE_DIR)/both_clocks.log
+	! grep -q "^chain .*: core capture.*FAIL$$" $(SCAN_CAPTURE_DIR)/both_clocks.log
+	grep -Eq "^chain +[0-9]+: ring capture, .* [1-9][0-9]* changed, .*FAIL$$" $(SCAN_CAPTURE_DIR)/both_clocks.log
+	! $(call scan_capture_run,scan_en_high,+scan_en_high_in_capture)
+	grep -h "FAIL" $(SCAN_CAPTURE_DIR)/scan_en_high.log
+	grep -q "^SCAN CAPTURE FAIL: 2 checks failed$$" $(SCAN_CAPTURE_DIR)/scan_en_high.log
+	grep -q "^core capture: no pulsed flop took D, FAIL$$" $(SCAN_CAPTURE_DIR)/scan_en_high.log
+	grep -q "^ring capture: no pulsed flop took D, FAIL$$" $(SCAN_CAPTURE_DIR)/scan_en_high.log
 
 # PRESENCE
 .PHONY: tools-check
