@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin)
+unset_dont_use [get_lib_cells $repair(hold_cells)]
 repair_timing -hold -hold_margin $repair(hold_margin)
+set_dont_use [get_lib_cells $repair(hold_cells)]
 detailed_placement
 utl::teeStringBegin
 global_route -end_incremental
