@@ -222,3 +222,46 @@ hash-check:
 	  grep -q "^BENCH PASS" $(HASH_CHECK_DIR)/run$$run.log || { echo "hash check: run $$run ($$args) ended without BENCH PASS"; exit 1; }; \
 	done < $(HASH_CHECK_DIR)/runs.txt
 	echo "hash check: $$(wc -l < $(HASH_CHECK_DIR)/runs.txt) runs passed"
+
+# SRAM READ DATA CHECK
+# The bench's runs again with tb/pdcch_sram_read_check.sv bound into the SRAM wrappers, which makes
+# read data unknown outside the cycle after a read, and into the top, which fails on unknown bits in
+# a CCE beat. The gated macros hold their last word, so the plain bench would pass a register that
+# loads a cycle late. The sign-off's bench may not reach inside the design, so this runs beside it.
+SRAM_READ_CHECK_DIR ?= $(BUILD)/sramreadcheck
+SRAM_READ_CHECK_TB := model/pdcch_model.sv tb/pdcch_tb_pkg.sv tb/pdcch_tb.sv tb/pdcch_sram_read_check.sv
+
+.PHONY: sram-read-check sram-read-check-fault
+sram-read-check:
+	mkdir -p $(SRAM_READ_CHECK_DIR)
+	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
+	  printf '%s\n' $(SIM_MACRO_MODELS) $(SRAM_READ_CHECK_TB); } > $(SRAM_READ_CHECK_DIR)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(SRAM_READ_CHECK_DIR)/runs.txt
+	run=0; while read -r args; do \
+	  run=$$((run + 1)); \
+	  $(SIM_RUN) -f $(SRAM_READ_CHECK_DIR)/files.f --top pdcch_tb $$args +period_ns=0.941 \
+	    > $(SRAM_READ_CHECK_DIR)/run$$run.log 2>&1 \
+	    || { echo "sram read check: run $$run ($$args) failed"; grep -h -m 3 -A1 "^ERROR" $(SRAM_READ_CHECK_DIR)/run$$run.log; exit 1; }; \
+	  grep -q "^BENCH PASS" $(SRAM_READ_CHECK_DIR)/run$$run.log \
+	    || { echo "sram read check: run $$run ($$args) ended without BENCH PASS"; \
+	         grep -h -m 6 -e "^ERROR" -e "^BENCH" $(SRAM_READ_CHECK_DIR)/run$$run.log; exit 1; }; \
+	done < $(SRAM_READ_CHECK_DIR)/runs.txt
+	echo "sram read check: $$(wc -l < $(SRAM_READ_CHECK_DIR)/runs.txt) runs passed"
+
+# The check must fail on RTL whose equalizer loads each scale a cycle late. The scale has a cycle
+# to spare and the estimate memory is idle in that cycle, so the plain bench passes that RTL.
+SRAM_READ_FAULT := tests/cases/faults/late_read_load.patch
+SRAM_READ_FAULT_DIR := $(BUILD)/sramreadfault
+
+sram-read-check-fault:
+	rm -rf $(SRAM_READ_FAULT_DIR)
+	mkdir -p $(SRAM_READ_FAULT_DIR)
+	cp -r rtl $(SRAM_READ_FAULT_DIR)/rtl
+	patch -d $(SRAM_READ_FAULT_DIR) -p1 --no-backup-if-mismatch < $(SRAM_READ_FAULT)
+	sed 's#^rtl/#$(SRAM_READ_FAULT_DIR)/rtl/#' $(RTL_FILE_LIST) > $(SRAM_READ_FAULT_DIR)/files.f
+	! $(MAKE) --no-print-directory sram-read-check RTL_FILE_LIST=$(SRAM_READ_FAULT_DIR)/files.f \
+	  SRAM_READ_CHECK_DIR=$(SRAM_READ_FAULT_DIR)/check > $(SRAM_READ_FAULT_DIR)/check.log 2>&1
+	grep -h "^sram read check\|^ERROR\|^BENCH" $(SRAM_READ_FAULT_DIR)/check.log
+	grep -q "^sram read check: run 1 (+test=workload) failed" $(SRAM_READ_FAULT_DIR)/check.log
+	grep -q "unknown bits in a CCE beat" $(SRAM_READ_FAULT_DIR)/check.log
