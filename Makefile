@@ -27,6 +27,7 @@ help:
 	@echo "make bench        lock, design, bench, mutant and coverage checks of the sign-off"
 	@echo "make model-check  the reference model's own check"
 	@echo "make hash-check   the bench's runs with the hashing carry-over check bound into the candidate unit"
+	@echo "make sram-read-check  the bench's runs with SRAM read data unknown outside the cycle after a read"
 	@echo "make early        the sign-off's early constraint and tap check on the stitched layout"
 	@echo "make ci           everything that CI runs"
 	@echo "make signoff      the layout rebuilt, the whole sign-off and the project's own checks"
@@ -424,7 +425,7 @@ model-check:
 early: $(PLACE_DIR)/5_scan_stitch.odb
 	$(call signoff_only,--early $(PLACE_DIR)/5_scan_stitch.def,early)
 
-ci: model-check bench hash-check ci-flow early cell-report-fault power-split-fault
+ci: model-check bench hash-check sram-read-check ci-flow early cell-report-fault power-split-fault
 
 # ============================================================================
 # SIGN-OFF
@@ -433,7 +434,7 @@ ci: model-check bench hash-check ci-flow early cell-report-fault power-split-fau
 # the project's own checks. Every step runs even after a failure, and the target
 # passes only with SIGNOFF PASS and every own check passing. RECORD=1 renews
 # runs/signoff.csv.
-OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim scan-capture-sim reset-sim hash-check
+OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim scan-capture-sim reset-sim hash-check sram-read-check
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
 .PHONY: signoff

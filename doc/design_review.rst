@@ -273,3 +273,62 @@ interface note and the reference model.
        averages end at the gaps.
      - ``test=gaps`` (failed on the frozen RTL), with a sign check that
        does not use the model; the model's own check
+
+Review of release 1.1
+---------------------
+
+Release 1.1 clocks each SRAM through a clock gate, orders the scan chains by
+clock leaf after the tree, leaves hold between the clocks untimed on
+functional data in shift mode and repairs hold with the kit's delay cells.
+These changes were reviewed the same way, by a reviewer who had no part in
+them, working cases through the requirements, the specification and the
+routed layout of run g5. It found no serious fault. The cases worked without
+a fault were ``ce`` rising and falling around the gate's latch, the first
+cycle after a reset and an access in it, power-up with an unknown ``ce``,
+the gate's enable timing at SS and FF, shift and capture with the gated
+clocks, equivalence, the chain order and its shift simulation, and the
+shift-mode exception under the capture protocol.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - minor
+     - The SRAM clock taps aim 60 ps ahead of the mean register arrival at
+       SS, but the routed leads were 20 to 44 ps. The first pass tapped the
+       trunk, which raised the mean by 27 ps, and the second accepted late
+       arrivals for shorter tap wires.
+     - None in the flow. The leads that were reached are stated in the
+       specification and the integration notes, and hold into the macros
+       is repaired where it fails.
+     - sign-off slack at FF; ``make clock-report``
+   * - T2
+     - minor
+     - The specification said that no register takes the held read data of
+       an idle macro, but during a core reset the read-data registers'
+       enables are forced on and they take it.
+     - The specification says so, and that each is loaded again by a read
+       before use.
+     - ``test=core_reset``, ``make sram-read-check``
+   * - T3
+     - minor
+     - With the macro clock gated, the SRAM models' unknown read data
+       after an idle edge is never reached, so a register that loads its
+       read data a cycle late passes the bench. The bench's beat compare
+       also lets unknown bits through.
+     - ``make sram-read-check`` runs the bench with read data made unknown
+       outside the cycle after a read, and fails on any unknown bit of a
+       CCE beat.
+     - sign-off fault ``late_read_load``, which the plain bench passes
+   * - T4
+     - minor
+     - The SRAM clock gates drive only the macros' clock pins, which scan
+       does not observe, so a gate stuck closed is not found by scan.
+     - None. The integration notes state the gap.
+     - not covered

@@ -100,9 +100,11 @@ Each macro is clocked through a clock gate in its wrapper. The gate's enable
 is the macro's ``ce`` and its test enable is ``scan_en``, as for the other
 gates. The gate's latch is open while the clock is low, so a ``ce`` that is
 high before a rising edge passes that edge, and every access gets its edge.
-A cycle without ``ce`` brings no edge and leaves the read data as it was,
-which no register takes, since read data is taken only in the cycle after
-the access. The macro acts only on edges with ``ce`` high, so it sees
+A cycle without ``ce`` brings no edge and leaves the read data as it was.
+Outside a core reset, read data is taken only in the cycle after the read.
+During a core reset the read-data registers' enables are forced on with the
+other gates, so they take the held word, and each is loaded again by a read
+before it is used. The macro acts only on edges with ``ce`` high, so it sees
 exactly the accesses that it saw with a free-running clock. Unlike the
 register gates, these gates are not forced open by the core reset, because
 the macros hold nothing that the reset clears. We gate the macros because
@@ -897,16 +899,29 @@ clock tree and on the global routes works to 15 ps, since detailed routing
 moves hold by a few ps either way, and the hold ECO after detailed routing
 mends every end under 12 ps.
 
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which give
+11 to 30 ps at FF in one cell where buffers took chains of two or three.
+They are barred from every other step, with the kit's other fractional
+cells. The router reached their pins without a DRC marker.
+
 SRAM hold
 ~~~~~~~~~
 
-The macros' address and data inputs have about 50 ps of hold. We plan to tap
-the SRAM clock pins about 60 ps ahead of the register leaves, so that few
-hold buffers are needed. The macro read stage loses little by it, because
-the macro's output delay leaves most of the cycle. The advance shrinks to
-about 30 ps at FF, so hold into the macros is checked at FF and buffered
-where it fails. These figures rest on the typical-only views and are
-estimates. The advance is part of the clock tree, which is not built yet.
+The macros' address and data inputs have about 50 ps of hold. The clock tree
+stage takes the SRAMs' clock gates off the tree and taps each gate's clock
+input from a net of the register tree, through a buffer beside the gate,
+aiming the macro's clock pin 60 ps ahead of the mean register arrival at SS,
+so that few hold buffers are needed. The macro read stage loses little by
+it, because the macro's output delay leaves most of the cycle. The gate is
+sized up to ICGx5, because an ICGx1 gave 169 ps and a 380 ps slew on the
+macro's 25 fF clock pin at SS. The gate adds about 50 ps, so the taps come
+from nets higher in the tree than a plain buffer would need. The advance
+shrinks at FF, so hold into the macros is checked at FF and buffered where
+it fails. These figures rest on the typical-only views and are estimates.
+
+The gate's enable is checked for setup against the gate's own early clock.
+It comes from the bank's registered access signals through a few gates, and
+keeps over 300 ps of slack at SS (see the run record of release 1.1).
 
 Targets
 -------

@@ -116,3 +116,8 @@ fails = "bench:run/test=overlap,held_half"
 patch = "tests/cases/faults/slow_hashing.patch"
 command = "make hash-check"
 says = "its hashing not ended"
+
+[[fault]]
+patch = "tests/cases/faults/late_read_load.patch"
+command = "make sram-read-check"
+says = "unknown bits in a CCE beat"
