@@ -151,6 +151,66 @@ source flow/reports.tcl
 set ::clock_tree_built 1
 read_constraints -placement
 
+# LATE GATED BRANCHES
+# The tree builder drives many clock gates through a buffer of their own, which
+# put their registers 30 to 45 ps behind the mean register arrival at SS and
+# asked for hold cells on the paths into them. A gate whose registers are later
+# than the mean by more than gate_late takes its clock from that buffer's input
+# instead, and the buffer goes, unless that would put them earlier than the mean
+# by as much.
+proc gate_sinks {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      lappend found {*}[gate_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found [$inst getName]/CLK
+    }
+  }
+  return $found
+}
+
+proc late_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+set mean [mean_clock_arrival core_clk slow]
+set bypassed 0
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] { list [[$inst getMaster] getName] $inst }] ICG*]
+foreach gate [lmap item $gates { lindex $item 1 }] {
+  set clock_net [[$gate findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} continue
+  set pins [gate_sinks [[$gate findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set late [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins] - $mean}]
+  if {$late <= $cts(gate_late)} continue
+
+  set driver ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {[llength [$clock_net getITerms]] != 2} continue
+  set gain [expr {[late_arrival [$gate getName]/CLK] - [late_arrival [$driver getName]/A]}]
+  if {$late - $gain < -$cts(gate_late)} continue
+
+  set source [[$driver findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$driver findITerm A] disconnect
+  [$driver findITerm Y] disconnect
+  odb::dbNet_destroy $clock_net
+  odb::dbInst_destroy $driver
+  [$gate findITerm CLK] connect $source
+  puts [format "cts: %s registers %.1f ps late at SS, its buffer bypassed for about %.1f ps" [$gate getName] $late $gain]
+  incr bypassed
+}
+estimate_parasitics -placement
+puts [format "cts: %d gate buffers bypassed; mean register arrival at SS %.1f ps before, %.1f ps after" \
+  $bypassed $mean [mean_clock_arrival core_clk slow]]
+
 # RING_CLK DELAY
 # In shift mode both clocks come from one tester source and are timed together,
 # so data crossing between them needs their registers clocked alike. Buffers at

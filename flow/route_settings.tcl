@@ -22,6 +22,7 @@ set cts(wire_layer) M5                   ;# estimates of clock wires
 set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set cts(root_buffer) BUFx24_ASAP7_75t_L
 set cts(max_skew) 40
+set cts(gate_late) 15                    ;# ps at SS, registers behind a clock gate against the mean
 set cts(max_slew) 50                     ;# SS; sign-off allows 60 ps at TT
 set cts(sram_lead) 60                    ;# SRAM clock pins ahead of the register leaves
 set cts(ring_delay_buffer) BUFx4_ASAP7_75t_L
