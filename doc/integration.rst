@@ -154,17 +154,17 @@ clock arrivals at the registers that take or drive each interface's ports.
      - ``core_clk`` SRAM clock pins (ps)
      - ``ring_clk`` registers (ps)
    * - SS
-     - 254.9 / 269.4 / 286.8
-     - 204.0 / 209.7 / 217.3
-     - 279.1 / 289.0 / 292.8
+     - 231.3 / 257.3 / 286.1
+     - 214.4 / 230.9 / 243.3
+     - 253.3 / 262.1 / 266.2
    * - TT
-     - 194.4 / 206.2 / 217.4
-     - 158.9 / 163.5 / 167.0
-     - 212.0 / 219.7 / 221.6
+     - 180.1 / 196.6 / 216.6
+     - 164.1 / 175.7 / 185.4
+     - 192.5 / 200.8 / 203.1
    * - FF
-     - 159.1 / 169.7 / 180.4
-     - 130.5 / 136.5 / 138.8
-     - 172.6 / 179.5 / 181.5
+     - 149.0 / 161.7 / 178.5
+     - 134.5 / 144.2 / 152.6
+     - 156.4 / 165.3 / 167.6
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,19 @@ clock arrivals at the registers that take or drive each interface's ports.
      - skew at SS / TT / FF (ps)
    * - RE stream (``core_clk``)
      - 142 of 147 ports
-     - 12.0 / 7.8 / 6.3
+     - 13.7 / 10.0 / 8.0
    * - CCE link (``core_clk``)
      - 773 of 775 ports
-     - 8.7 / 8.8 / 9.0
+     - 4.7 / 4.2 / 4.1
    * - register ring (``ring_clk``)
      - 9 of 18 ports (the ``ring_out_*`` registers)
-     - 7.6 / 7.0 / 6.7
+     - 0.3 / 0.4 / 0.3
 
-There are 9,629 ``core_clk`` and 1,404 ``ring_clk`` register sinks, nearly all
-behind clock gates, and the SRAM clock pins are tapped about 60 ps ahead of
-the registers at SS. Latency is taken midway between early and late arrival,
+There are 9,629 ``core_clk`` and 1,405 ``ring_clk`` register sinks, nearly all
+behind clock gates. Each SRAM is clocked through a clock gate of its own,
+which opens only in cycles with an access, and the gates are tapped from the
+register tree so that the SRAM clock pins arrive 14 to 43 ps ahead of the
+mean register arrival at SS, and 9 to 27 ps ahead at FF. Latency is taken midway between early and late arrival,
 with no driving cell on the clock pin. A port counts as registered when only
 buffers and inverters stand between it and a register, so ``re_tvalid``,
 ``re_tlast``, ``re_tready``, ``cce_ready``, ``cce_valid`` and the ring inputs,
@@ -325,12 +327,13 @@ fakeram_256x64 at 0.7 mW, 9.6 mW for the eight macros of a copy.
    * - figure
      - value
    * - power on the testbench's sustained workload, TT, 941 ps
-     - 42.6 mW, of it 33.7 mW in the SRAMs, 1.9 mW in the clock tree and
-       1.1 mW leakage
+     - 23.3 mW, of it 14.7 mW in the SRAMs (9.6 mW of the requirements'
+       estimates, 3.9 mW on their gated clock pins), 1.8 mW in the clock
+       tree and 1.1 mW leakage
    * - static IR drop, VDD / VSS, fed at the M9 pins
-     - 0.98% (6.8 mV) / 0.72% (5.1 mV)
+     - 0.63% (4.4 mV) / 0.58% (4.0 mV)
    * - share of the 2% left for the chip grid to the M9 pins
-     - 1.02% on VDD, 1.28% on VSS
+     - 1.37% on VDD, 1.42% on VSS
 
 Both figures are estimates, since they rest on the macros' views and the
 requirements' SRAM powers.
@@ -347,7 +350,8 @@ Each copy has 16 scan chains with ``scan_in[15:0]`` and ``scan_out[15:0]`` on
 the west edge, ``scan_en`` and ``test_mode``. The chains are balanced to
 within one flop, and each holds the flops of one band of the core's height.
 
-The chains of the release layout, from its stitching report:
+The chains of release 1.1, from the chain list that the clock tree stage
+writes once it has put each chain in leaf order:
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +366,8 @@ The chains of the release layout, from its stitching report:
      - 0
    * - 1
      - 686
-     - 0
-     - 0
+     - 1
+     - 1
    * - 2
      - 686
      - 0
@@ -378,47 +382,47 @@ The chains of the release layout, from its stitching report:
      - 0
    * - 5
      - 686
-     - 35
+     - 61
      - 1
    * - 6
      - 686
-     - 99
+     - 68
      - 1
    * - 7
      - 686
-     - 103
+     - 72
      - 1
    * - 8
      - 686
-     - 79
+     - 106
      - 1
    * - 9
      - 686
-     - 177
+     - 154
      - 1
    * - 10
      - 685
-     - 219
+     - 172
      - 1
    * - 11
      - 685
-     - 234
+     - 212
      - 1
    * - 12
      - 685
-     - 114
+     - 176
      - 1
    * - 13
      - 685
-     - 157
+     - 85
      - 1
    * - 14
      - 685
-     - 173
+     - 132
      - 1
    * - 15
      - 685
-     - 1
+     - 152
      - 1
 
 .. list-table::
@@ -436,12 +440,29 @@ The chains of the release layout, from its stitching report:
      - high
      - high
      - both clocks at 10 ns from one source, both resets held high
+   * - capture
+     - low
+     - high
+     - one pulse of ``core_clk`` or of ``ring_clk`` per tester cycle, never
+       both, both resets held high
 
 In test mode the reset synchronizers pass the reset pins straight through.
 A chain that holds ``ring_clk`` flops starts with them and passes to
 ``core_clk`` flops through a lockup latch, so both clocks must come from one
-tester source in shift mode. Every clock gate is held open by ``scan_en``.
-Capture is not characterized: no ATPG patterns were made for the copy.
+tester source in shift mode. Every clock gate is held open by ``scan_en``,
+the SRAMs' gates too.
+
+In capture ``scan_en`` is low for the capture cycle and only one of the two
+clocks is pulsed in it, so ``core_clk`` and ``ring_clk`` never pulse in the
+same capture cycle. Data that one clock's flops take from the other's was
+launched at least one tester cycle earlier, so the shift constraints time no
+hold between the clocks on functional data. ``make scan-capture-sim`` loads
+the chains of the routed netlist, captures on each clock in turn and checks
+that every flop of the clock that was not pulsed unloads unchanged. No ATPG
+patterns were made for the copy, and capture timing is not characterized.
+The SRAM clock gates drive only the macros' clock pins, which scan does not
+observe, so a gate stuck closed is not found by scan and needs a memory test
+of the copy.
 
 Spare cells
 -----------

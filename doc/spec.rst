@@ -109,8 +109,8 @@ exactly the accesses that it saw with a free-running clock. Unlike the
 register gates, these gates are not forced open by the core reset, because
 the macros hold nothing that the reset clears. We gate the macros because
 their clock pins drew most of the block's power while the macros are idle
-most of the time (run record "Release 1.1: SRAM clock gates and hold cells
-at their cause").
+most of the time (run record *Release 1.1: SRAM clock gates and hold cells
+at their cause*).
 
 .. list-table::
    :header-rows: 1
@@ -914,14 +914,17 @@ aiming the macro's clock pin 60 ps ahead of the mean register arrival at SS,
 so that few hold buffers are needed. The macro read stage loses little by
 it, because the macro's output delay leaves most of the cycle. The gate is
 sized up to ICGx5, because an ICGx1 gave 169 ps and a 380 ps slew on the
-macro's 25 fF clock pin at SS. The gate adds about 50 ps, so the taps come
-from nets higher in the tree than a plain buffer would need. The advance
-shrinks at FF, so hold into the macros is checked at FF and buffered where
-it fails. These figures rest on the typical-only views and are estimates.
+macro's 25 fF clock pin at SS. The gate adds about 50 ps, so the taps must
+come from nets higher in the tree than a plain buffer would need, and a tap
+on the trunk loads it and moves every register's arrival. On the release
+1.1 layout the pins therefore arrive only 14 to 43 ps ahead at SS and 9 to
+27 ps ahead at FF, and hold into the macros is buffered where it fails at
+FF. These figures rest on the typical-only views and are estimates.
 
 The gate's enable is checked for setup against the gate's own early clock.
 It comes from the bank's registered access signals through a few gates, and
-keeps over 300 ps of slack at SS (see the run record of release 1.1).
+keeps over 300 ps of slack at SS (run record *Release 1.1: SRAM clock
+gates and hold cells at their cause*).
 
 Targets
 -------
