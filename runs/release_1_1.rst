@@ -252,9 +252,10 @@ Each step was judged at the clock tree stage and then on the routed layout:
   shift constraints now leave hold between the clocks unchecked on D pins,
   with the capture protocol as the reason, and ``make scan-capture-sim``
   shows that protocol on the routed netlist. The class is empty.
-- Late gated branches. The worst one-clock ends of g6 were
-  ``u_ingest.hold`` into ``u_ingest.rebuf_wdata``, with 44 ps of skew at
-  FF::
+- Late gated branches. The dozen worst one-clock ends of g5 were all
+  ``u_ingest.hold`` into ``u_ingest.rebuf_wdata``, which needed 15.6 to
+  18.2 ps of delay with 43.6 to 45.4 ps of skew at FF. Skew of a clock
+  gate's branch, not the margin, asked for their two cells each::
 
       13.14 ... u_ingest.u_hold_gate  -> hold[21]/CLK        153.27
       34.86 ... clkbuf_leaf_3_core_clk (fanout 1) -> u_write_gate -> rebuf_wdata[21]/CLK 197.73
@@ -263,7 +264,13 @@ Each step was judged at the clock tree stage and then on the routed layout:
   load, which put their registers 20 to 39 ps behind the mean at SS. The
   tree stage bypasses such a buffer where the branch stays within 15 ps of
   the mean. The crossbar's one-clock chains fell from 513 to 113 at the tree
-  stage. Setup in the flow's view fell from +31.4 to +20.7 ps.
+  stage. Setup in the flow's view fell from +31.4 to +20.7 ps. On g7 the
+  dozen worst one-clock ends are in the candidate unit, with 39 to 47 ps of
+  skew at FF and a need of 18 to 25 ps: ``u_hash.n_bundles`` sits behind an
+  inferred gate that is clocked through the hashing unit's derive gate, five
+  tree buffers down, and ``g_half[*].job_q`` takes ``u_ingest.frame_ctx``,
+  whose gate's buffer was bypassed while the half's configuration gate kept
+  its own (the buffer drives other loads too). These were left as they are.
 - Tried and dropped: a tree skew bound of 20 ps instead of 40 (2,680 hold
   cells after the tree and 898 tree buffers against 560); setup repair on the
   global routes only on a miss (hold at FF fell to +4.1 ps there all the
@@ -355,7 +362,12 @@ and the views (routed DEF identical to g7), gave
 levels, record``, wrote the record into ``runs/signoff.csv``, and passed
 every own check: check-routed, check-crossbar-routes, check-abstract,
 scan-sim, scan-capture-sim, reset-sim, hash-check and sram-read-check. Run
-s12 was ``signoff run --release`` on s11's build.
+s12, ``signoff run --release`` on s11's build, matched every recorded figure
+and passed the three planted faults, with nothing pending::
+
+    PASS  faults       3 of 3 items passed, 149 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS pdcch: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 .. list-table::
    :header-rows: 1

@@ -219,3 +219,69 @@ parasitics.
      - 0
      - as s7 (identical layout)
      - *Hold margin, spare cells and sign-off runs s7 to s9*
+   * - g5, SRAM clock gates, scan order by leaf, delay cells after the tree
+     - 28424ea, commit eeae15f
+     - routed, hold ECO, fill
+     - 48,359
+     - +29.8 (flow, extracted)
+     - 0
+     - +31.0 at SS, +12.4 at FF
+     - 0
+     - 0
+     - 20,153 (51.9%)
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - g6, delay cells on the global routes too
+     - 28424ea, commit f31e58d
+     - routed, no ECO needed, fill
+     - 48,359
+     - +31.4 (flow, extracted)
+     - 0
+     - +30.5 at SS, +12.6 at FF
+     - 0
+     - 0
+     - 20,131 (51.8%)
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - g7, late clock gates' buffers bypassed
+     - 28424ea, commit a5b864f
+     - routed, hold ECO, fill
+     - 48,359
+     - +20.7 (flow, extracted)
+     - 0
+     - +30.5 at SS, +13.8 at FF
+     - 0
+     - 0
+     - 20,069 (51.7%)
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - s10, whole sign-off of g5
+     - 28424ea, commit 7c82e87
+     - every group passed but record (the four figures that changed)
+     - 48,359
+     - +34.9 (sign-off, extracted)
+     - 0
+     - +29.9 at SS, +11.4 at FF
+     - 0
+     - 0
+     - 9,014 cell area
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - s11, make signoff RECORD=1 from a clean checkout (release 1.1)
+     - 28424ea, commit a5b864f
+     - SIGNOFF PASS, record written, every own check passed
+     - 48,359
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - 20,069 (51.7%), cell area 8,930
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - s12, signoff run --release on s11's build
+     - 28424ea, commit a5b864f
+     - SIGNOFF PASS with the release bars (30 passed, record 25 of 25, faults 3 of 3), nothing pending
+     - 48,359
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - as s11 (same layout)
+     - *Release 1.1: SRAM clock gates and hold cells at their cause*

@@ -7,8 +7,8 @@ the channel from the DMRS, equalizes the data REs into 7-bit QPSK LLRs with
 four complex-multiply lanes, and hands the polar decoder one CCE (756 bits)
 per beat for every candidate of up to ten search-space sets. Configuration
 and status travel on an 8-bit register ring with its own clock. The block
-holds eight SRAM macros, 48,321 synthesized cells and 61,560 placed cells
-after the clock tree, repair, hold buffers and 288 spare cells.
+holds eight SRAM macros, 48,359 synthesized cells and 58,236 placed cells
+after the clock tree, repair, hold cells and 288 spare cells.
 
 ![routed layout by unit](doc/images/pdcch_units.png)
 
@@ -19,68 +19,83 @@ configuration yellow, spare cells white, other cells dark grey. The RE
 stream, ring and scan pins are the red marks on the west edge, the CCE link
 the red band on the east edge.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit f6491c4. `make signoff RECORD=1` on a clean checkout
-of it (run s8) rebuilt the block to GDS and the hand-off views, gave SIGNOFF
-PASS and passed every own check, and `signoff run --release` (run s9) passed
-with nothing open. The RTL was frozen at commit 71582fe with its outline
-(core 276.75 x 140.40 um, die 281.07 x 144.72 um); two faults found by a
-second review of the plan changed it at commits 560e517 and b86e4b3, and the
-outline stayed. `make handoff` gathers the views for chip integration
-(*Integration of the PDCCH block*).
+| release | commit | what changed | run behind its figures |
+|---|---|---|---|
+| 1.0 | f6491c4 | first signed-off block: outline frozen, 10 ps of hold kept for flat timing, spare cells, abstract and hand-off views | s8 (`make signoff RECORD=1`), s9 (`signoff run --release`) |
+| 1.1 | a5b864f | SRAM clocks gated by their access; hold cells at their cause (delay cells, scan chains in clock-leaf order, no shift-mode hold between the clocks on D pins, late clock gates' buffers bypassed); checks for the scan capture protocol and for SRAM read timing | s11 (`make signoff RECORD=1`), s12 (`signoff run --release`) |
 
-Closed: every target below, the outline as a sign-off goal, 10 ps of hold
-left for the chip's flat timing, an abstract whose pins a top can reach,
-spare cells for metal-only ECOs, and the integration notes.
+Release 1.1 is built from commit a5b864f, and the commits after it add only
+documents and the records of its runs. `make signoff RECORD=1` on a clean
+checkout of it (run s11) rebuilt the block to GDS and the hand-off views, gave
+SIGNOFF PASS and passed every own check, and `signoff run --release`
+(run s12) gave `SIGNOFF PASS pdcch: 30 passed` with the release bars,
+every recorded figure matched and nothing pending. Its one RTL change after the freeze clocks each SRAM
+through a clock gate enabled by the macro's access, because the SRAM clock
+pins drew 22.9 of the 42.6 mW of release 1.0 while the macros were idle in
+60% to 86% of the cycles. The outline is as frozen. Release 1.0 stays
+buildable from its commit. `make handoff` gathers the views for chip
+integration (*Integration of the PDCCH block*).
 
-Open, and written down in the run records: the DRC deck runs on the windows
-that the sign-off draws (87 of 435); 1,185 compare points of the RTL check
-rest on random cycles; five mutants survive: 4 and 92 in the hashing
-carry-over, which a bound bench check shows is never entered (92 also
-changes a reachable condition, and no output change was shown), and 21, 28
-and 91, which were argued to change no output; timing and power through the
-SRAMs rest on typical-only views; flat timing of four copies and ATPG were
-not run; the timing models cover the func mode only.
+Closed: every target below, with power and the hold cells' area cut from
+1.0 (*Release 1.1: SRAM clock gates and hold cells at their cause*), 10 ps
+of hold left for the chip's flat timing, an abstract whose pins a top can
+reach, spare cells for metal-only ECOs, and the integration notes.
+
+Open, and written down in the run records and the design review: the SRAM
+clock taps reach 14 to 43 ps of lead at SS instead of the 60 ps aimed at,
+so 619 hold cells stand at SRAM inputs; a stuck SRAM clock gate is not seen
+by scan; the bench's beat compare lets unknown bits through, which
+`make sram-read-check` covers beside it; the DRC deck runs on the windows
+that the sign-off draws; 1,187 compare points of the RTL check rest
+on random cycles; five mutants survive, as in 1.0 (4 and 92 in the hashing
+carry-over, which a bound bench check shows is never entered, and 21, 28 and
+91, which were argued to change no output); timing and power through the SRAMs rest
+on typical-only views; flat timing of four copies and ATPG were not run; the
+timing models cover the func mode only.
 
 ## Targets
 
-Figures come from run s8 (commit f6491c4), whose figures are in
+Figures come from run s11 (commit a5b864f), whose figures are in
 `runs/signoff.csv`, and from its `test=workload` bench run. The runs are
-recorded in runs/ (*Runs* and *Hold margin, spare cells and sign-off runs s7
-to s9*).
+recorded in runs/ (*Runs* and *Release 1.1: SRAM clock gates and hold cells
+at their cause*).
 
-| target | limit | measured | state |
-|---|---|---|---|
-| equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | met (sign-off goal) |
-| CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | met (sign-off goal) |
-| die area, frozen outline | at most 40,676.5 um2 | 40,676.45 um2 | met (sign-off goal) |
-| setup at SS, all modes | slack >= 0 | +35.6 ps func, +4.70 ns shift | met (sign-off slack) |
-| hold at SS and FF, all modes | slack >= 0 | +29.1 ps at SS, +11.4 ps at FF, both modes | met, with the 10 ps kept for flat timing |
-| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 12.5 ps (limit 47.05) | met (sign-off sdc, clocks) |
-| SLVT share | at most 32% of cells | 0.0% of 61,560 cells | met (`make check-routed`) |
-| CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | met (bench) |
-| crossbar nets, median routed length | within 1.3 x Manhattan (Steiner for multi-pin nets) | 0.99 over 7,876 nets, 90th percentile 1.02 | met (`make check-crossbar-routes`) |
-| static IR drop | at most 2% per rail | 0.98% VDD, 0.72% VSS (estimate: SRAM power) | met (sign-off ir) |
-| DRC and LVS | none beyond a stock block's | 0 judged DRC markers, LVS clean | met (sign-off drc, lvs) |
-| utilization | 46% at the start | 47.1% at the floorplan in the frozen outline, 52.6% routed | outline as frozen |
-| cells | about 52,000 (ceiling 104,000) | 48,321 synthesized, 61,560 placed | within the ceiling |
-| mutants | 85% caught, 70% in control | 90% (27 of 30), control 90% | met (sign-off mutants) |
-| power on the workload, TT | none | 42.6 mW (estimate: SRAM views) | reported |
+| target | limit | measured in 1.1 | 1.0 | state |
+|---|---|---|---|---|
+| equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | 3,492 | met (sign-off goal) |
+| CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | 1.0 | met (sign-off goal) |
+| die area, frozen outline | at most 40,676.5 um2 | 40,676.45 um2 | 40,676.45 | met (sign-off goal) |
+| setup at SS, all modes | slack >= 0 | +24.0 ps func, +4.78 ns shift | +35.6 ps | met (sign-off slack) |
+| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.8 ps at SS, +12.8 ps at FF, both modes | +29.1 / +11.4 ps | met |
+| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 25.4 ps (limit 47.05) | 12.5 ps | met (sign-off sdc, clocks) |
+| SLVT share | at most 32% of cells | 0.0% of 58,236 cells | 0.0% | met (`make check-routed`) |
+| CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | 4 | met (bench) |
+| crossbar nets, median routed length | within 1.3 x Manhattan (Steiner for multi-pin nets) | 0.99 over 7,656 nets, 90th percentile 1.02 | 0.99 | met (`make check-crossbar-routes`) |
+| static IR drop | at most 2% per rail | 0.63% VDD, 0.58% VSS (estimate: SRAM power) | 0.98% / 0.72% | met (sign-off ir) |
+| DRC and LVS | none beyond a stock block's | 0 judged DRC markers, LVS clean | clean | met (sign-off drc, lvs) |
+| power on the workload, TT | at most 32.0 mW from release 1.1 | 23.3 mW (estimate: SRAM views) | 42.6 mW | met (sign-off power) |
+| cell area | not above 1.0's 9,298 um2 | 8,930 um2 | 9,298 um2 | met (sign-off figure) |
+| hold-fixing cells | a quarter less area than 1.0 | 4,354 cells, 271.5 um2 (58% less) | 7,914, 639.4 um2 | met (`make cell-report`) |
+| utilization | 46% at the start | 47.1% at the floorplan in the frozen outline, 51.7% routed | 52.6% | outline as frozen |
+| cells | about 52,000 (ceiling 104,000) | 48,359 synthesized, 58,236 placed | 48,321 / 61,560 | within the ceiling |
+| mutants | 85% caught, 70% in control | 90% (27 of 30), control 90% | 90% / 90% | met (sign-off mutants) |
 
 ## Building and testing
 
 CI runs `make ci` (through `.ci/run`): the reference model's own check, the
 sign-off's lock, design, bench, mutant and coverage checks, the hashing
-carry-over check, the flow through scan stitching with its constraint,
+carry-over check, the SRAM read data check, the flow through scan stitching with its constraint,
 floorplan and equivalence checks and the planted faults of the project's own
 checks, and the sign-off's early check of the placed layout.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off and then the project's own checks (`check-routed`,
-`check-crossbar-routes`, `check-abstract`, `scan-sim`, `reset-sim`,
-`hash-check`), writes the clock report and the worst paths, and gathers the
-hand-off folder; it passes only on SIGNOFF PASS with every own check
+`check-crossbar-routes`, `check-abstract`, `scan-sim`, `scan-capture-sim`,
+`reset-sim`, `hash-check`, `sram-read-check`), writes the clock report, the
+worst paths, the cell report and the power split, and gathers the hand-off
+folder; it passes only on SIGNOFF PASS with every own check
 passing. `make views` builds the GDS, LEF, Liberty at SS, TT and FF, SDC of
 both modes, netlist and SPEF in `build/views`, and `make handoff` puts them
 with the sign-off report and a manifest into `build/handoff`. `make help`
@@ -98,7 +113,7 @@ OpenROAD flow scripts.
 |---|---|
 | `rtl/` | the RTL, one module per file, and `files.f` |
 | `model/` | the bit-exact reference model and its check |
-| `tb/` | the top-level testbench, the hashing check, the reset and scan simulations, the SRAM models |
+| `tb/` | the top-level testbench, the hashing and SRAM read data checks, the reset, scan shift and scan capture simulations, the SRAM models |
 | `constraints/` | the SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/` | the layout stages, the hand-off views, the reports and the layout checks |
 | `tests/cases/` | inputs written for the project's own checks and the sign-off's planted faults |
