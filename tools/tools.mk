@@ -8,6 +8,8 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_HOOKS := tools/laypnr_hooks.tcl
 PNR_RUN = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -exit
+# Procedures of the router's own that an ECO's layout script calls
+ECO_HOOKS := tools/laypnr_eco.tcl
 
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its own folder, so each job
@@ -205,14 +207,16 @@ tools-check:
 # The bench's runs again with tb/pdcch_hash_check.sv bound into the candidate unit.
 # The sign-off's bench may not reach inside the design, so this check runs beside it.
 HASH_CHECK_DIR := $(BUILD)/hashcheck
-HASH_CHECK_TB := model/pdcch_model.sv tb/pdcch_tb_pkg.sv tb/pdcch_tb.sv tb/pdcch_hash_check.sv
+BENCH_ROOT ?= .
+DESIGN_JSON ?= design.json
+HASH_CHECK_TB := $(addprefix $(BENCH_ROOT)/,model/pdcch_model.sv tb/pdcch_tb_pkg.sv tb/pdcch_tb.sv) tb/pdcch_hash_check.sv
 
 .PHONY: hash-check
 hash-check:
 	mkdir -p $(HASH_CHECK_DIR)
 	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
 	  printf '%s\n' $(SIM_MACRO_MODELS) $(HASH_CHECK_TB); } > $(HASH_CHECK_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
 	  > $(HASH_CHECK_DIR)/runs.txt
 	run=0; while read -r args; do \
 	  run=$$((run + 1)); \
@@ -229,14 +233,15 @@ hash-check:
 # a CCE beat. The gated macros hold their last word, so the plain bench would pass a register that
 # loads a cycle late. The sign-off's bench may not reach inside the design, so this runs beside it.
 SRAM_READ_CHECK_DIR ?= $(BUILD)/sramreadcheck
-SRAM_READ_CHECK_TB := model/pdcch_model.sv tb/pdcch_tb_pkg.sv tb/pdcch_tb.sv tb/pdcch_sram_read_check.sv
+SRAM_READ_CHECK_TB := $(addprefix $(BENCH_ROOT)/,model/pdcch_model.sv tb/pdcch_tb_pkg.sv tb/pdcch_tb.sv) \
+  tb/pdcch_sram_read_check.sv
 
 .PHONY: sram-read-check sram-read-check-fault
 sram-read-check:
 	mkdir -p $(SRAM_READ_CHECK_DIR)
 	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
 	  printf '%s\n' $(SIM_MACRO_MODELS) $(SRAM_READ_CHECK_TB); } > $(SRAM_READ_CHECK_DIR)/files.f
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
 	  > $(SRAM_READ_CHECK_DIR)/runs.txt
 	run=0; while read -r args; do \
 	  run=$$((run + 1)); \
