@@ -191,11 +191,11 @@ views: $(addprefix $(VIEW_DIR)/pdcch,.gds .lef _ss.lib _tt.lib _ff.lib .sdc _shi
 ABSTRACT_FAULT_DIR := $(BUILD)/abstract_fault
 
 .PHONY: check-abstract check-abstract-fault
-check-abstract: $(VIEW_DIR)/pdcch.lef flow/check_abstract.tcl
-	VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/check_abstract.tcl > $(VIEW_DIR)/check_abstract.log 2>&1 \
-	  || { grep "^ABSTRACT ACCESS" $(VIEW_DIR)/check_abstract.log || tail -n 20 $(VIEW_DIR)/check_abstract.log; exit 1; }
-	grep "^ABSTRACT ACCESS" $(VIEW_DIR)/check_abstract.log
-	grep -q "^ABSTRACT ACCESS PASS: [1-9][0-9]* of [1-9][0-9]* pins$$" $(VIEW_DIR)/check_abstract.log
+check-abstract: $(CHECK_VIEW_DIR)/pdcch.lef flow/check_abstract.tcl
+	VIEW_DIR=$(CHECK_VIEW_DIR) $(PNR_RUN) flow/check_abstract.tcl > $(CHECK_VIEW_DIR)/check_abstract.log 2>&1 \
+	  || { grep "^ABSTRACT ACCESS" $(CHECK_VIEW_DIR)/check_abstract.log || tail -n 20 $(CHECK_VIEW_DIR)/check_abstract.log; exit 1; }
+	grep "^ABSTRACT ACCESS" $(CHECK_VIEW_DIR)/check_abstract.log
+	grep -q "^ABSTRACT ACCESS PASS: [1-9][0-9]* of [1-9][0-9]* pins$$" $(CHECK_VIEW_DIR)/check_abstract.log
 
 check-abstract-fault: $(VIEW_INPUTS) flow/check_abstract.tcl
 	mkdir -p $(ABSTRACT_FAULT_DIR)
@@ -331,6 +331,8 @@ picture: doc/images/pdcch_place.png doc/images/pdcch_route.png doc/images/pdcch_
 # macros and unconnected supplies. check-floorplan holds the layout to the floorplan
 # and scan targets.
 CHECK_STAGE ?= 6_place
+CHECK_ROUTE_DIR ?= $(ROUTE_DIR)
+CHECK_VIEW_DIR ?= $(VIEW_DIR)
 
 .PHONY: flow-check flow-check-fault check-floorplan check-floorplan-fault check-routed check-slvt-fault check-crossbar-routes \
   check-crossbar-routes-fault equiv ci-flow
@@ -362,8 +364,8 @@ check-floorplan-fault: $(PLACE_DIR)/$(CHECK_STAGE).odb
 	grep -q "u_llr_bank_2.u_macro is turned E" $(BUILD)/flow/turned_macro.log
 
 # The routed layout against the same targets, and the SLVT share.
-check-routed: $(ROUTE_DIR)/10_final.odb
-	python3 scripts/check_floorplan.py --routed --def $(ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS))
+check-routed: $(CHECK_ROUTE_DIR)/10_final.odb
+	python3 scripts/check_floorplan.py --routed --def $(CHECK_ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS))
 
 # The SLVT count must fail on a layout whose LVT cells are all swapped to SLVT.
 SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -374,8 +376,8 @@ check-slvt-fault: $(PLACE_DIR)/$(CHECK_STAGE).odb
 	  | tee $(BUILD)/flow/slvt_swap.log
 	grep -q "SLVT share .* over 32%" $(BUILD)/flow/slvt_swap.log
 
-check-crossbar-routes: $(ROUTE_DIR)/10_final.odb
-	python3 scripts/check_crossbar_routes.py --def $(ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS))
+check-crossbar-routes: $(CHECK_ROUTE_DIR)/10_final.odb
+	python3 scripts/check_crossbar_routes.py --def $(CHECK_ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS))
 
 # The route check must fail on crossbar nets that detour far from their Manhattan length.
 check-crossbar-routes-fault:
@@ -399,20 +401,21 @@ ci-flow:
 # VERIFICATION AND CI
 # ============================================================================
 SIGNOFF_CONFIG := signoff/pdcch.toml
-SIGNOFF_CORES := 8
+SIGNOFF_CORES ?= 8
 
 # A sign-off run passes here only with its verdict line and no failed group.
-define signoff_only
+# $(1) configuration, $(2) options, $(3) run name
+define signoff_run
 	mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG) $(1) --out $(BUILD)/signoff/$(2) -j $(SIGNOFF_CORES) \
-	  | tee $(BUILD)/signoff/$(2).log
-	grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" $(BUILD)/signoff/$(2).log
-	! grep -q "^FAIL" $(BUILD)/signoff/$(2).log
+	signoff run $(1) $(2) --out $(BUILD)/signoff/$(3) -j $(SIGNOFF_CORES) \
+	  | tee $(BUILD)/signoff/$(3).log
+	grep -q "^SIGNOFF \(PARTIAL\|OPEN\|PASS\)" $(BUILD)/signoff/$(3).log
+	! grep -q "^FAIL" $(BUILD)/signoff/$(3).log
 endef
 
 .PHONY: bench model-check early ci
 bench:
-	$(call signoff_only,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,ci-bench)
+	$(call signoff_run,$(SIGNOFF_CONFIG),--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,ci-bench)
 
 model-check:
 	mkdir -p $(BUILD)/model
@@ -423,36 +426,43 @@ model-check:
 	grep -q "^[0-9]* passed, 0 failed$$" $(BUILD)/model/check.log
 
 early: $(PLACE_DIR)/5_scan_stitch.odb
-	$(call signoff_only,--early $(PLACE_DIR)/5_scan_stitch.def,early)
+	$(call signoff_run,$(SIGNOFF_CONFIG),--early $(PLACE_DIR)/5_scan_stitch.def,early)
 
-ci: model-check bench hash-check sram-read-check ci-flow early cell-report-fault power-split-fault
+ci: model-check bench eco-bench hash-check sram-read-check ci-flow early cell-report-fault power-split-fault \
+  map-spares-fault
 
 # ============================================================================
 # SIGN-OFF
 # ============================================================================
-# make signoff rebuilds the layout, runs the whole sign-off command on it and then
-# the project's own checks. Every step runs even after a failure, and the target
-# passes only with SIGNOFF PASS and every own check passing. RECORD=1 renews
-# runs/signoff.csv.
+# make signoff rebuilds release 1.1's layout and then the ECO of release 1.2 on it,
+# runs the whole sign-off command on each, and the project's own checks on the
+# ECO's layout, and writes the ECO's hand-off folder. Every step runs even after a
+# failure, and the target passes only with SIGNOFF PASS from both configurations
+# and every own check passing.
+# RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim scan-capture-sim reset-sim hash-check sram-read-check
-SIGNOFF_RECORD := $(if $(RECORD),--record)
+SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
+# $(1) configuration, $(2) run name
+define signoff_whole
+	signoff run $(1) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(2) -j $(SIGNOFF_CORES) \
+	  | tee $(BUILD)/signoff/$(2).log || status=1; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(2).log || status=1
+endef
 
 .PHONY: signoff
 signoff:
-	$(MAKE) route gds views
+	$(MAKE) route gds views eco-route eco-gds eco-views
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(TOP) -j $(SIGNOFF_CORES) \
-	  | tee $(BUILD)/signoff/$(TOP).log || status=1; \
-	grep -q "^SIGNOFF PASS" $(BUILD)/signoff/$(TOP).log || status=1; \
-	rm -f $(BUILD)/signoff/own_checks.txt; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 && result=pass || { result=FAIL; status=1; }; \
-	  echo "own check $$check: $$result" | tee -a $(BUILD)/signoff/own_checks.txt; \
-	done; \
-	for report in clock-report worst-paths cell-report power-split; do \
-	  $(MAKE) $$report > $(BUILD)/signoff/$$report.log 2>&1 && result=written || { result=FAIL; status=1; }; \
-	  echo "report $$report: $$result"; \
-	done; \
-	$(MAKE) handoff > $(BUILD)/signoff/handoff.log 2>&1 || { echo "handoff: FAIL"; status=1; }; \
+	$(call signoff_whole,$(SIGNOFF_CONFIG),$(TOP)); \
+	$(call signoff_whole,$(ECO_CONFIG),pdcch-eco); \
+	$(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1 || status=1; \
+	cat $(ECO_DIR)/own_checks.txt; \
+	$(MAKE) eco-handoff > $(BUILD)/signoff/eco-handoff.log 2>&1 || { echo "eco handoff: FAIL"; status=1; }; \
 	exit $$status
+
+# ============================================================================
+# ECO
+# ============================================================================
+include eco/status_saturate/eco.mk
