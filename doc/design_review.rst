@@ -332,3 +332,77 @@ shift-mode exception under the capture protocol.
        does not observe, so a gate stuck closed is not found by scan.
      - None. The integration notes state the gap.
      - not covered
+
+Review of release 1.2
+---------------------
+
+Release 1.2 holds FRAMES_DROPPED and AL_SKIPPED at 255, made as a metal-only
+ECO on release 1.1's routed layout. A reviewer who had no part in it read the
+RTL and bench patches, the spare mapping script, the layout script, the
+mapping it produced and the interface text against each other. It found no
+fault in the function. It worked each counter at 254 and at 255 with an
+event, at 255 with events in consecutive cycles, an event in the cycle of the
+core reset's assertion and in the first cycle after its release, and a ring
+read while the copy is renewed. It compared both counters' cones of the ECO's
+routed netlist with the saturating rule over all 4,096 patterns of their 12
+inputs (no mismatch, and five on release 1.1's netlist), found no loop, no
+undriven input and no old gate left unused, and ran the patched bench on the
+ECO's routed netlist in the simulator (every run passed; ``saturate`` failed
+on release 1.1's netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - minor
+     - A counter at 254 takes an event, the core's status register takes
+       255 and raises its request, and the core reset is asserted one
+       cycle after the ring's first synchronizer stage has caught the
+       request. The ring still completes the renewal, so during the reset
+       its copy reads 255, where the interface said it kept the value from
+       before.
+     - The interface (Status registers) says that the copies show counts
+       from before the reset, possibly those of a renewal that the reset
+       cut short, until the first renewal after the release.
+     - not covered by a bench run (a unit simulation of the reviewer's)
+   * - E2
+     - minor
+     - The spare mapping checked only the changed registers, so an edit on
+       a net that also fed another register would have changed that
+       register without notice (a two-register case of a shared AND gate).
+       Release 1.2's mapping is not affected.
+     - The mapping refuses edit points whose changed nets reach anything
+       outside the changed registers' cones.
+     - ``make map-spares-fault`` (CI) on ``tests/cases/map_spares``
+   * - E3
+     - minor
+     - The specification's mapping table called two nets carry terms, but
+       both are bit 7 of the count plus one. Read literally, the counter
+       would hold at 128.
+     - The table names them as such.
+     - not needed
+   * - E4
+     - minor
+     - The interface said that FRAMES_DROPPED counts every dropped frame,
+       which a counter held at 255 does not.
+     - The sentence refers to the limit in release 1.2.
+     - ``test=saturate``
+   * - E5
+     - minor
+     - The integration notes said that every spare has its inputs tied
+       low, 288 in all, after six were used.
+     - The notes give the used spares and what is left by kind.
+     - not needed
+   * - E6
+     - minor
+     - No register tells release 1.1 from 1.2 (ID and LANES are equal), so
+       a host reading 255 can't tell whether the count holds or wrapped.
+     - The interface says so, and that a driver takes the release from the
+       chip's documentation. No further ECO was made for it.
+     - not covered

@@ -517,6 +517,13 @@ The cluster centres, before legalization moved each cell by a few um:
    * - 119.16
      - 19.46, 62.05, 74.64, 123.24, 157.83, 198.43, 227.02, 261.61
 
+Release 1.2 used six spares of cluster 12 (x 157.83, y 72.36 um), which
+stands between the two status counters: both inverters, both NANDs, the mux
+and one NOR. Cluster 12 has one NOR, two buffers and two flops left, and the
+copy 282 spares: 46 inverters, 46 NANDs, 47 NORs, 23 muxes, 48 buffers and
+48 flops. The mapping is in the specification (ECO) and in ``mapping.txt``
+of the hand-off folder.
+
 Hand-off views
 --------------
 
@@ -536,6 +543,11 @@ built it.
    * - ``pdcch_ss.lib``, ``pdcch_tt.lib``, ``pdcch_ff.lib``
      - timing models of the func mode, each written in a session that held
        its corner alone, from the SDC without the ports' driving cells
+   * - ``pdcch_shift_ss.lib``, ``pdcch_shift_tt.lib``, ``pdcch_shift_ff.lib``
+     - from release 1.2, timing models of the shift mode, written the same
+       way; the writer leaves out the hold exceptions between the clocks on
+       D pins (``-through`` and ``-to``), so these models are tighter than
+       the block
    * - ``pdcch.v``
      - the netlist without fill and taps, spare cells included
    * - ``pdcch.spef``
@@ -546,6 +558,17 @@ built it.
    * - ``signoff_report.json``, ``signoff.log``, ``own_checks.txt``
      - the sign-off report of the release run and the results of the
        project's own checks
+   * - ``mapping.txt``
+     - from release 1.2, the spare mapping of the ECO and the spares left
+
+Release 1.2 is release 1.1's layout with a metal-only ECO, so the base
+layers, the cells and their places, the pins, the outline and the clock tree
+are those of release 1.1. ``make signoff`` builds its folder in
+``build/eco/status_saturate/handoff``, and its manifest names the mask
+layers that changed: only M2 to M4 and the cuts V1 to V3 (14 nets
+rerouted), while the sign-off's frozen check found V4 to M9 unchanged. A
+chip that has taken in release 1.1 needs new masks for M2 to M4 and V1 to V3
+only.
 
 What rests on estimates
 -----------------------
@@ -557,6 +580,6 @@ What rests on estimates
   simulation of the macros.
 - The SRAM layouts are abstracts in the GDS, so DRC and LVS inside them were
   not run.
-- The timing models cover the func mode only, and capture in shift mode is
-  not characterized.
+- Release 1.1's timing models cover the func mode only. Release 1.2 adds
+  shift-mode models, and capture in shift mode is not characterized.
 - Flat timing of the four copies at a chip top was not run here.

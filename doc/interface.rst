@@ -169,7 +169,8 @@ Frames that are not taken
 
 A frame is processed only when its CORESET's configuration is usable (see
 CORESET rules) and ``re_tlast`` comes exactly on beat ``E``. Otherwise the
-frame is consumed and dropped, ``FRAMES_DROPPED`` counts it, and no CCE beat
+frame is consumed and dropped, ``FRAMES_DROPPED`` counts it (up to its limit
+in release 1.2, see Status registers), and no CCE beat
 comes from it:
 
 * ``re_tlast`` before beat ``E`` (early end): the frame ends at that beat;
@@ -324,7 +325,7 @@ For a UE-specific set ``Y = Y_p,n_s``, with ``Y_p,-1 = RNTI``,
 CS_SHIFT_HI register (the configured ``controlResourceSetId``, 0 to 15), not
 the local id ``p``. When ``floor(N_CCE / AL) = 0`` the level's candidates
 are skipped, and ``AL_SKIPPED`` counts one for each such set and level with
-``M > 0``.
+``M > 0`` (up to its limit in release 1.2, see Status registers).
 
 Beats leave in this order: CORESETs in frame order; within a CORESET, sets
 0 to 9; within a set, aggregation levels 1 to 16; within a level, candidates
@@ -453,12 +454,14 @@ Register map
      - FRAMES_DROPPED
      - RO
      - 0x00
-     - frames dropped, modulo 256
+     - frames dropped; from release 1.2 it holds at 255 (see Status
+       registers), release 1.1 counts modulo 256
    * - 0x0A
      - AL_SKIPPED
      - RO
      - 0x00
-     - aggregation levels skipped, modulo 256
+     - aggregation levels skipped; from release 1.2 it holds at 255,
+       release 1.1 counts modulo 256
    * - 0x0C, 0x0D
      - EQ_CYCLES_LO, _HI
      - RO
@@ -563,6 +566,9 @@ made while the core is in reset is delivered after the core reset ends. A
 snapshot reaches the core at most 16 ``ring_clk`` cycles after byte 2 of the
 commit frame, when nothing was pending.
 
+Status registers
+~~~~~~~~~~~~~~~~
+
 The status registers (0x08 to 0x0D) are copies of counters in the core,
 renewed continuously, so a copy is at most 24 ``ring_clk`` cycles old.
 Reading EQ_CYCLES_LO latches EQ_CYCLES_HI, so the pair is read low byte
@@ -570,6 +576,37 @@ first. After a ring reset the copies read 0 until the next renewal. The
 status request passes two ``ring_clk`` synchronizer stages again after the
 release, so a read whose first byte the node takes on the third ``ring_clk``
 edge after the release, the first that it can take, still reads 0.
+
+FRAMES_DONE is a progress count, read by difference, and counts modulo 256
+in every release. The two error counts differ by release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - register
+     - release 1.0 and 1.1
+     - release 1.2
+   * - FRAMES_DROPPED
+     - counts modulo 256
+     - counts up to 255 and then holds at 255
+   * - AL_SKIPPED
+     - counts modulo 256
+     - counts up to 255 and then holds at 255
+
+In release 1.2 an event that finds its counter at 255 is not counted, and
+only a core reset returns the counter to 0. A value of 255 therefore means
+255 or more events since the last core reset, and a host that reads the
+counts by difference sees no new errors once one has reached 255. No
+register tells the releases apart (ID and LANES read the same), so a host
+driver learns the release from the chip's documentation.
+
+The copies are renewed as before. During a core reset and after it, they
+show counts from before the reset until the first renewal after the release,
+which starts 64 ``core_clk`` cycles after the release and reaches the copies
+a handshake later. A renewal that the reset cut short can still complete on
+the ring side, so the copies may show the last counts before the reset
+rather than those of the renewal before.
 
 Where requests meet
 -------------------
@@ -617,7 +654,8 @@ being clocked and have no reset of their own. They are qualified by
 
 ``core_rst_n`` alone: ``re_tready`` and ``cce_valid`` fall as the reset is
 asserted, without waiting for a clock edge. Every CORESET in the block is
-dropped, whatever its state, and the status counters restart at 0. The ring,
+dropped, whatever its state, and the status counters restart at 0, also from
+255. The first event after the release counts one. The ring,
 its registers and its snapshot are untouched. The reset is released through a
 synchronizer on ``core_clk``. In the first cycle after the release the core
 asks for a snapshot, and the ring starts the answer about three ``ring_clk``

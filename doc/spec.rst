@@ -985,23 +985,89 @@ A metal-only ECO changes the function or mends a late timing fault without
 moving a cell, so the masks below the metal stay as they are. It uses the
 spare cells (see the integration notes for their kinds and places), which
 stand in 24 clusters spread over the core, with every input tied low by the
-cluster's tie cell and the flops on ``core_clk``. A round goes as follows:
+cluster's tie cell and the flops on ``core_clk``.
 
-#. Any RTL or test change is a patch in ``eco/NAME/``, which make applies
-   to a copy of the sources. The frozen RTL and the flow's scripts stay as
-   they are, so make still rebuilds the signed-off database.
-#. A script in ``eco/NAME/`` opens ``10_final.odb``, reads the sign-off
-   parasitics of each corner and starts incremental global routing.
-#. It disconnects the chosen spare cells' inputs from their tie net,
-   connects them and their outputs to the nets of the fix, and removes the
-   wires of every net whose pins changed. No cell is added, moved or
-   resized, and the fillers stay.
-#. Incremental global routing ends, and detailed routing routes the touched
-   nets on the signal layers. The stage fails on any router DRC marker.
-#. The ECO has its own sign-off configuration, with the same limits, its own
-   targets and a ``[frozen]`` table against ``10_final.def`` that keeps the
-   base layers, the pins and the outline, and lists the used spares as the
-   only exceptions. The netlist is proved equal to the patched RTL, and the
+One such round has been made, for release 1.2 (``eco/status_saturate``),
+which holds FRAMES_DROPPED and AL_SKIPPED at 255 (see the interface note,
+Status registers). It went as follows, and a later round takes the same
+steps with its own folder:
+
+#. The RTL change (``rtl.patch``) and the bench change (``bench.patch``,
+   a new test ``saturate`` and status checks that expect the held counts)
+   are patches that make applies to a copy of ``rtl/``, ``tb/``, ``model/``
+   and ``design.json`` under ``build/eco/``. The frozen sources and the
+   flow's scripts stay as release 1.1 has them, so make still rebuilds
+   release 1.1's database.
+#. The patched copy is synthesized with the flow's synthesis script. Its
+   netlist is the reference of the equivalence check.
+#. ``map_spares.py`` takes the changed registers' fan-in cones from release
+   1.1's routed netlist and from the new synthesis, cut at registers and
+   ports, and simulates both over every pattern of their inputs (12 for each
+   counter). For each gate input pin and each gate output of the old cone
+   it works out the function that the pin or net would need for every
+   register to get its new next state, with the don't-care patterns where
+   the value does not matter, and builds that function as a tree of the
+   spare kinds over nets that the old cone already has. The nearest cluster
+   that can hold a tree wins, then the fewest cells. Nets that have wires
+   on M5 and above are used only where nothing else serves, because each
+   touched net is routed again. The edited cone is simulated once more
+   against the new netlist before the mapping is written.
+#. ``eco.tcl`` opens release 1.1's ``10_final.odb`` and makes the edits:
+   a spare's inputs leave the tie net for the mapped nets, a rewired pin
+   changes net, and a net that takes a new driver keeps its old driver on a
+   net of its own where the tree uses it. Nets that lost a pin lose their
+   wires. Nets that only gained a pin keep theirs and get a new branch.
+   Every touched net is kept to M2 to M4, incremental global routing and
+   detailed routing route them, and the stage fails on any router DRC
+   marker or on any cell added, removed, moved or resized.
+#. The ECO's sign-off configuration (``signoff/pdcch_eco.toml``) includes
+   the same limits. Its ``[frozen]`` table, against release 1.1's
+   ``10_final.def``, keeps the ports, placement, base layers, pins, pin
+   order, outline and clock tree, and the layers V4 to M9. Its goals hold
+   cells added, removed, moved and resized at 0. The final netlist is proved
+   equal to the patched RTL's synthesis and to the patched RTL, and the
    project's own checks run on the new layout as on a full run.
 
-No metal-only ECO has been made on this block.
+The mapping of release 1.2 used six spares of cluster 12, which stands
+between the two counters:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - instance
+     - function
+     - connections
+   * - ``_057512_``
+     - (AND2 of 1.1)
+     - output moved from ``_016174_`` (count hold of FRAMES_DROPPED) to
+       ``eco_frames_dropped_old``
+   * - ``spare_12_nor_0``
+     - NOR2
+     - ``_016196_`` (bit 7 of the count plus one) and
+       ``_016193_`` (the inverted carry into bit 7) to
+       ``eco_frames_dropped_0``, which is 1 at 255
+   * - ``spare_12_mux_0``
+     - AO22
+     - ``net3417`` (core reset, high when running) with
+       ``eco_frames_dropped_old`` and with ``eco_frames_dropped_0``,
+       driving ``_016174_``
+   * - ``spare_12_inv_0``
+     - INV
+     - ``_010671_`` (AL skip event, inverted) to ``eco_al_skipped_0``
+   * - ``spare_12_inv_1``
+     - INV
+     - ``_016172_`` (bit 7 of the count plus one) to
+       ``eco_al_skipped_1``
+   * - ``spare_12_nand_0``
+     - NAND2
+     - ``_016070_`` (bit 7), ``eco_al_skipped_1`` to ``eco_al_skipped_2``
+   * - ``spare_12_nand_1``
+     - NAND2
+     - ``eco_al_skipped_0``, ``eco_al_skipped_2`` to ``eco_al_skipped_3``,
+       which pin A of ``_057476_`` (count hold of AL_SKIPPED) takes in
+       place of ``_010671_``
+
+Net and gate names are those of release 1.1's routed netlist, where they
+are the synthesis's numbers. The run record of release 1.2 gives the
+router's report, the frozen figures and the timing of the new paths.
