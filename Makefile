@@ -30,7 +30,10 @@ help:
 	@echo "make sram-read-check  the bench's runs with SRAM read data unknown outside the cycle after a read"
 	@echo "make early        the sign-off's early constraint and tap check on the stitched layout"
 	@echo "make ci           everything that CI runs"
-	@echo "make signoff      the layout rebuilt, the whole sign-off and the project's own checks"
+	@echo "make signoff      releases 1.1 and 1.2 rebuilt, both whole sign-offs and the own checks on 1.2"
+	@echo "make eco-route    release 1.2: the status counter ECO on release 1.1's routed layout"
+	@echo "make eco-views    release 1.2's hand-off views, with timing models of both modes"
+	@echo "make eco-bench    release 1.2's lock, design and bench checks on its patched copy"
 
 # ============================================================================
 # FLOW
@@ -435,8 +438,8 @@ ci: model-check bench eco-bench hash-check sram-read-check ci-flow early cell-re
 # SIGN-OFF
 # ============================================================================
 # make signoff rebuilds release 1.1's layout and then the ECO of release 1.2 on it,
-# runs the whole sign-off command on each, and the project's own checks on the
-# ECO's layout, and writes the ECO's hand-off folder. Every step runs even after a
+# runs the whole sign-off command on each, one after the other, with the project's
+# own checks on the ECO's layout beside them, and writes the ECO's hand-off folder. Every step runs even after a
 # failure, and the target passes only with SIGNOFF PASS from both configurations
 # and every own check passing.
 # RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
@@ -455,9 +458,10 @@ signoff:
 	$(MAKE) route gds views eco-route eco-gds eco-views
 	mkdir -p $(BUILD)/signoff
 	status=0; \
+	$(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1 & checks=$$!; \
 	$(call signoff_whole,$(SIGNOFF_CONFIG),$(TOP)); \
 	$(call signoff_whole,$(ECO_CONFIG),pdcch-eco); \
-	$(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1 || status=1; \
+	wait $$checks || status=1; \
 	cat $(ECO_DIR)/own_checks.txt; \
 	$(MAKE) eco-handoff > $(BUILD)/signoff/eco-handoff.log 2>&1 || { echo "eco handoff: FAIL"; status=1; }; \
 	exit $$status
