@@ -87,6 +87,16 @@ $(ECO_ROUTE)/pdcch.gds: $(ECO_ROUTE)/10_final.odb scripts/merge_gds.py
 eco-route: $(ECO_ROUTE)/10_final.odb
 eco-gds: $(ECO_ROUTE)/pdcch.gds
 
+# The ECO's corner of the routed block for the run record: counters in yellow,
+# used spares in red, other spares in magenta, the touched nets by layer.
+doc/images/pdcch_eco.png: $(ECO_ROUTE)/10_final.odb $(ECO_SOURCE)/eco_picture.py
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) $(ECO_SOURCE)/eco_picture.py --def $(ECO_ROUTE)/10_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --mapping $(ECO_DIR)/mapping.tcl --out $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/pdcch_eco.png
+
 # VIEWS
 # As release 1.1's, and timing models of shift mode beside those of func mode.
 ECO_VIEW_INPUTS := $(ECO_ROUTE)/10_final.odb flow/views.tcl $(ROUTE_COMMON)
