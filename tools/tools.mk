@@ -46,6 +46,9 @@ SIM_THREADS := 2
 SIM_RUN = $(SIM) sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1
 SIM_CELL_MODELS := $(wildcard $(call settings,platform_dir)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SIM_MACRO_MODELS := $(wildcard tb/macros/*.v)
+# The RTL that the simulations run, kept apart from RTL_FILE_LIST so that pointing
+# them at a patched copy never touches the synthesis of the frozen sources
+SIM_RTL_LIST ?= $(RTL_FILE_LIST)
 
 # NETLIST CELL MODELS
 # Flop and latch outputs get 10 ps in the models that netlists run with. With a
@@ -69,9 +72,9 @@ RESET_SIM_DIR := $(BUILD)/resetsim
 RESET_SIM_NETLIST ?= $(BUILD)/route/10_final.v
 RESET_SIM_TB := tb/reset_x_tb.sv
 
-$(RESET_SIM_DIR)/rtl.f: $(RTL_FILES) $(RESET_SIM_TB) FORCE
+$(RESET_SIM_DIR)/rtl.f: $(SIM_RTL_LIST) $(RESET_SIM_TB) FORCE
 	mkdir -p $(@D)
-	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
+	{ cat $(SIM_RTL_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
 	  printf '%s\n' $(SIM_MACRO_MODELS) $(RESET_SIM_TB); } > $@
 
 $(RESET_SIM_DIR)/netlist.f: $(RESET_SIM_NETLIST) $(RESET_SIM_TB) $(NETLIST_CELLS)/cells.f FORCE
@@ -214,7 +217,7 @@ HASH_CHECK_TB := $(addprefix $(BENCH_ROOT)/,model/pdcch_model.sv tb/pdcch_tb_pkg
 .PHONY: hash-check
 hash-check:
 	mkdir -p $(HASH_CHECK_DIR)
-	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
+	{ cat $(SIM_RTL_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
 	  printf '%s\n' $(SIM_MACRO_MODELS) $(HASH_CHECK_TB); } > $(HASH_CHECK_DIR)/files.f
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
 	  > $(HASH_CHECK_DIR)/runs.txt
@@ -239,7 +242,7 @@ SRAM_READ_CHECK_TB := $(addprefix $(BENCH_ROOT)/,model/pdcch_model.sv tb/pdcch_t
 .PHONY: sram-read-check sram-read-check-fault
 sram-read-check:
 	mkdir -p $(SRAM_READ_CHECK_DIR)
-	{ cat $(RTL_FILE_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
+	{ cat $(SIM_RTL_LIST); printf -- '-v %s\n' $(SIM_CELL_MODELS); \
 	  printf '%s\n' $(SIM_MACRO_MODELS) $(SRAM_READ_CHECK_TB); } > $(SRAM_READ_CHECK_DIR)/files.f
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
 	  > $(SRAM_READ_CHECK_DIR)/runs.txt
@@ -265,7 +268,7 @@ sram-read-check-fault:
 	cp -r rtl $(SRAM_READ_FAULT_DIR)/rtl
 	patch -d $(SRAM_READ_FAULT_DIR) -p1 --no-backup-if-mismatch < $(SRAM_READ_FAULT)
 	sed 's#^rtl/#$(SRAM_READ_FAULT_DIR)/rtl/#' $(RTL_FILE_LIST) > $(SRAM_READ_FAULT_DIR)/files.f
-	! $(MAKE) --no-print-directory sram-read-check RTL_FILE_LIST=$(SRAM_READ_FAULT_DIR)/files.f \
+	! $(MAKE) --no-print-directory sram-read-check SIM_RTL_LIST=$(SRAM_READ_FAULT_DIR)/files.f \
 	  SRAM_READ_CHECK_DIR=$(SRAM_READ_FAULT_DIR)/check > $(SRAM_READ_FAULT_DIR)/check.log 2>&1
 	grep -h "^sram read check\|^ERROR\|^BENCH" $(SRAM_READ_FAULT_DIR)/check.log
 	grep -q "^sram read check: run 1 (+test=workload) failed" $(SRAM_READ_FAULT_DIR)/check.log
