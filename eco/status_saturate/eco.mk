@@ -129,7 +129,7 @@ eco-views: $(addprefix $(ECO_VIEWS)/,$(ECO_VIEW_FILES))
 # The same targets as for release 1.1, pointed at the ECO's layout, views, patched
 # RTL and patched bench, with folders of their own.
 ECO_CHECK_VARS := CHECK_ROUTE_DIR=$(ECO_ROUTE) CHECK_VIEW_DIR=$(ECO_VIEWS) NETLIST=$(ECO_ROUTE)/10_final.v \
-  RESET_SIM_NETLIST=$(ECO_ROUTE)/10_final.v RTL_FILE_LIST=$(ECO_DIR)/rtl_files.f DESIGN_JSON=$(ECO_DIR)/design.json \
+  RESET_SIM_NETLIST=$(ECO_ROUTE)/10_final.v SIM_RTL_LIST=$(ECO_DIR)/rtl_files.f DESIGN_JSON=$(ECO_DIR)/design.json \
   BENCH_ROOT=$(ECO_TREE) SCAN_SIM_DIR=$(ECO_DIR)/scansim SCAN_CAPTURE_DIR=$(ECO_DIR)/scancapture \
   RESET_SIM_DIR=$(ECO_DIR)/resetsim HASH_CHECK_DIR=$(ECO_DIR)/hashcheck SRAM_READ_CHECK_DIR=$(ECO_DIR)/sramreadcheck
 
