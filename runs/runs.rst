@@ -285,3 +285,36 @@ parasitics.
      - 0
      - as s11 (same layout)
      - *Release 1.1: SRAM clock gates and hold cells at their cause*
+   * - e1, status counter ECO on g7's layout (release 1.1), spares and metal only
+     - 94b2b1e (patched copy of 28424ea's RTL)
+     - routed ECO, 6 spares, 14 nets rerouted on M2 to M4
+     - 48,464 (patched synthesis)
+     - +20.7 (flow, extracted)
+     - 0
+     - +30.5 at SS, +13.8 at FF
+     - 0
+     - 0
+     - 20,069 (51.7%), no cell changed
+     - *Release 1.2: status counters held at 255, a metal-only ECO*
+   * - s13, whole sign-off of e1 (configuration pdcch-eco)
+     - commit 09b835f
+     - every group passed but record (no row yet for pdcch-eco)
+     - 48,464
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - cell area 8,930, V4 to M9 unchanged
+     - *Release 1.2: status counters held at 255, a metal-only ECO*
+   * - s14, make signoff RECORD=1 from a clean checkout (stopped)
+     - commit 94b2b1e
+     - release 1.1 SIGNOFF PASS; the ECO's own checks rebuilt 1.1 from the patched RTL under the sign-off, and the run was stopped
+     - 48,359 and 48,464
+     - not used
+     -
+     -
+     -
+     -
+     - not used
+     - *Release 1.2: status counters held at 255, a metal-only ECO*

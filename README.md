@@ -25,6 +25,25 @@ the red band on the east edge.
 |---|---|---|---|
 | 1.0 | f6491c4 | first signed-off block: outline frozen, 10 ps of hold kept for flat timing, spare cells, abstract and hand-off views | s8 (`make signoff RECORD=1`), s9 (`signoff run --release`) |
 | 1.1 | a5b864f | SRAM clocks gated by their access; hold cells at their cause (delay cells, scan chains in clock-leaf order, no shift-mode hold between the clocks on D pins, late clock gates' buffers bypassed); checks for the scan capture protocol and for SRAM read timing | s11 (`make signoff RECORD=1`), s12 (`signoff run --release`) |
+| 1.2 | 03e598c | metal-only ECO on 1.1's layout: FRAMES_DROPPED and AL_SKIPPED hold at 255 (six spare cells, 14 nets rerouted on M2 to M4, V4 to M9 and the base layers unchanged); timing models of shift mode | s15 (`make signoff RECORD=1`), s16 (`signoff run --release` of the ECO) |
+
+Release 1.2 is built from commit 03e598c. It is release 1.1's routed layout
+with one change made in spare cells and metal alone: the error counts
+FRAMES_DROPPED and AL_SKIPPED hold at 255 until a core reset instead of
+wrapping (*Interface of the PDCCH block*, Status registers). The RTL and
+bench changes are patches in `eco/status_saturate/` that make applies to a
+copy, so release 1.1's sources and flow are unchanged and `make` still
+rebuilds its database. The ECO's own configuration
+(`signoff/pdcch_eco.toml`) holds the same limits, a frozen table against
+1.1's layout (ports, placement, base layers, pins, outline, clock tree and
+the layers V4 to M9) and goals of no cell added, removed, moved or resized.
+The record is *Release 1.2: status counters held at 255, a metal-only ECO*.
+The whole sign-off of the ECO's layout (run s13) passed every check but the
+record, which had no row yet for the new configuration, and every own check
+passed on that layout. The first clean release run (s14) was stopped on a
+fault of the make rules, which is mended; the release runs on commit
+03e598c (s15, then s16 with the release bars) are recorded in runs/ as they
+end, and release 1.2 is not signed off until s16 gives SIGNOFF PASS.
 
 Release 1.1 is built from commit a5b864f, and the commits after it add only
 documents and the records of its runs. `make signoff RECORD=1` on a clean
@@ -38,67 +57,78 @@ pins drew 22.9 of the 42.6 mW of release 1.0 while the macros were idle in
 buildable from its commit. `make handoff` gathers the views for chip
 integration (*Integration of the PDCCH block*).
 
-Closed: every target below, with power and the hold cells' area cut from
-1.0 (*Release 1.1: SRAM clock gates and hold cells at their cause*), 10 ps
-of hold left for the chip's flat timing, an abstract whose pins a top can
-reach, spare cells for metal-only ECOs, and the integration notes.
+Closed: every target below; in 1.2 the status counters' change as a
+metal-only ECO with no cell changed and the layers from V4 up as in 1.1,
+and shift-mode timing models; in 1.1 power and the hold cells' area cut
+from 1.0 (*Release 1.1: SRAM clock gates and hold cells at their cause*),
+10 ps of hold left for the chip's flat timing, an abstract whose pins a top
+can reach, spare cells for metal-only ECOs, and the integration notes.
 
-Open, and written down in the run records and the design review: the SRAM
-clock taps reach 14 to 43 ps of lead at SS instead of the 60 ps aimed at,
-so 619 hold cells stand at SRAM inputs; a stuck SRAM clock gate is not seen
-by scan; the bench's beat compare lets unknown bits through, which
-`make sram-read-check` covers beside it; the DRC deck runs on the windows
-that the sign-off draws; 1,187 compare points of the RTL check rest
-on random cycles; five mutants survive, as in 1.0 (4 and 92 in the hashing
-carry-over, which a bound bench check shows is never entered, and 21, 28 and
-91, which were argued to change no output); timing and power through the SRAMs rest
-on typical-only views; flat timing of four copies and ATPG were not run; the
-timing models cover the func mode only.
+Open, and written down in the run records and the design review: no
+register tells release 1.1 from 1.2; during and just after a core reset the
+ring's status copies show counts from before it; a mutant of the hashing
+multiplier's clock-gate enable survives in 1.2's draw, and 4, 21 and 28 as
+in 1.1; the SRAM clock taps reach 14 to 43 ps of lead at SS instead of the
+60 ps aimed at, so 619 hold cells stand at SRAM inputs; a stuck SRAM clock
+gate is not seen by scan; the bench's beat compare lets unknown bits
+through, which `make sram-read-check` covers beside it; the DRC deck runs on
+the windows that the sign-off draws; 1,188 compare points of the RTL check
+rest on random cycles; timing and power through the SRAMs rest on
+typical-only views; flat timing of four copies and ATPG were not run.
 
 ## Targets
 
-Figures come from run s11 (commit a5b864f), whose figures are in
-`runs/signoff.csv`, and from its `test=workload` bench run. The runs are
-recorded in runs/ (*Runs* and *Release 1.1: SRAM clock gates and hold cells
-at their cause*).
+Figures of release 1.2 come from run s13, the whole sign-off of the ECO's
+layout e1 (the clean rebuild of run s14 gave the same DEF byte for byte),
+from the project's own checks on e1, and from the `test=workload` bench
+run; those of release 1.1 from run s11. The runs are recorded in runs/
+(*Runs* and the release records).
 
-| target | limit | measured in 1.1 | 1.0 | state |
+| target | limit | measured in 1.2 | 1.1 | state |
 |---|---|---|---|---|
 | equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | 3,492 | met (sign-off goal) |
 | CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | 1.0 | met (sign-off goal) |
 | die area, frozen outline | at most 40,676.5 um2 | 40,676.45 um2 | 40,676.45 | met (sign-off goal) |
-| setup at SS, all modes | slack >= 0 | +24.0 ps func, +4.78 ns shift | +35.6 ps | met (sign-off slack) |
-| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.8 ps at SS, +12.8 ps at FF, both modes | +29.1 / +11.4 ps | met |
-| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 25.4 ps (limit 47.05) | 12.5 ps | met (sign-off sdc, clocks) |
+| setup at SS, all modes | slack >= 0 | +24.0 ps func, +4.78 ns shift | +24.0 ps | met (sign-off slack) |
+| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.8 ps at SS, +12.8 ps at FF, both modes | +29.8 / +12.8 ps | met |
+| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 25.4 ps (limit 47.05) | 25.4 ps | met (sign-off sdc, clocks) |
 | SLVT share | at most 32% of cells | 0.0% of 58,236 cells | 0.0% | met (`make check-routed`) |
 | CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | 4 | met (bench) |
 | crossbar nets, median routed length | within 1.3 x Manhattan (Steiner for multi-pin nets) | 0.99 over 7,656 nets, 90th percentile 1.02 | 0.99 | met (`make check-crossbar-routes`) |
-| static IR drop | at most 2% per rail | 0.63% VDD, 0.58% VSS (estimate: SRAM power) | 0.98% / 0.72% | met (sign-off ir) |
+| static IR drop | at most 2% per rail | 0.63% VDD, 0.58% VSS (estimate: SRAM power) | 0.63% / 0.58% | met (sign-off ir) |
 | DRC and LVS | none beyond a stock block's | 0 judged DRC markers, LVS clean | clean | met (sign-off drc, lvs) |
-| power on the workload, TT | at most 32.0 mW from release 1.1 | 23.3 mW (estimate: SRAM views) | 42.6 mW | met (sign-off power) |
-| cell area | not above 1.0's 9,298 um2 | 8,930 um2 | 9,298 um2 | met (sign-off figure) |
-| hold-fixing cells | a quarter less area than 1.0 | 4,354 cells, 271.5 um2 (58% less) | 7,914, 639.4 um2 | met (`make cell-report`) |
-| utilization | 46% at the start | 47.1% at the floorplan in the frozen outline, 51.7% routed | 52.6% | outline as frozen |
-| cells | about 52,000 (ceiling 104,000) | 48,359 synthesized, 58,236 placed | 48,321 / 61,560 | within the ceiling |
-| mutants | 85% caught, 70% in control | 90% (27 of 30), control 90% | 90% / 90% | met (sign-off mutants) |
+| power on the workload, TT | at most 32.0 mW from release 1.1 | 23.3 mW (estimate: SRAM views) | 23.3 mW | met (sign-off power) |
+| cell area | not above 1.0's 9,298 um2 | 8,930 um2 | 8,930 um2 | met (sign-off figure) |
+| ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (6 spares used, 14 nets rerouted) | | met (sign-off goals, frozen) |
+| ECO: base layers, pins, outline, clock tree, V4 to M9 | unchanged against 1.1 | unchanged; changed masks V1 to V3 and M2 to M4 | | met (sign-off frozen) |
+| status counters | FRAMES_DROPPED and AL_SKIPPED hold at 255 | `test=saturate` passes on RTL, synthesis and routed netlist; fails on 1.1 | wrap | met (bench, gatesim, fault) |
+| utilization | 46% at the start | 51.7% routed in the frozen outline | 51.7% | outline as frozen |
+| cells | about 52,000 (ceiling 104,000) | 48,464 synthesized (patched RTL), 58,236 placed | 48,359 / 58,236 | within the ceiling |
+| mutants | 85% caught, 70% in control | 86.7% (26 of 30), control 90% | 90% / 90% | met (sign-off mutants) |
 
 ## Building and testing
 
 CI runs `make ci` (through `.ci/run`): the reference model's own check, the
-sign-off's lock, design, bench, mutant and coverage checks, the hashing
-carry-over check, the SRAM read data check, the flow through scan stitching with its constraint,
-floorplan and equivalence checks and the planted faults of the project's own
-checks, and the sign-off's early check of the placed layout.
+sign-off's lock, design, bench, mutant and coverage checks, the same lock,
+design and bench checks of release 1.2's configuration on its patched copy,
+the hashing carry-over check, the SRAM read data check, the flow through
+scan stitching with its constraint, floorplan and equivalence checks, the
+planted faults of the project's own checks and of the spare mapping, and
+the sign-off's early check of the placed layout.
 
-`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off and then the project's own checks (`check-routed`,
-`check-crossbar-routes`, `check-abstract`, `scan-sim`, `scan-capture-sim`,
-`reset-sim`, `hash-check`, `sram-read-check`), writes the clock report, the
-worst paths, the cell report and the power split, and gathers the hand-off
-folder; it passes only on SIGNOFF PASS with every own check
-passing. `make views` builds the GDS, LEF, Liberty at SS, TT and FF, SDC of
-both modes, netlist and SPEF in `build/views`, and `make handoff` puts them
-with the sign-off report and a manifest into `build/handoff`. `make help`
+`make signoff` rebuilds release 1.1's layout to GDS and then release 1.2's
+ECO on it (the patched copy, its synthesis, the spare mapping, the routed
+change, GDS and views), runs the whole sign-off of each, one after the
+other, and the project's own checks on the ECO's layout beside them
+(`check-routed`, `check-crossbar-routes`, `check-abstract`, `scan-sim`,
+`scan-capture-sim`, `reset-sim`, `hash-check`, `sram-read-check`), and
+gathers release 1.2's hand-off folder in `build/eco/status_saturate/handoff`;
+it passes only on SIGNOFF PASS from both configurations with every own
+check passing. `make eco-views` builds release 1.2's GDS, LEF, Liberty at
+SS, TT and FF for the func and the shift mode, SDC of both modes, netlist
+and SPEF. `make views` and `make handoff` do the same for release 1.1, and
+`make clock-report`, `make worst-paths`, `make cell-report` and
+`make power-split` write their reports of release 1.1's layout. `make help`
 lists the other targets.
 
 The project needs the machine's sign-off command `signoff`, which is the
@@ -118,6 +148,7 @@ OpenROAD flow scripts.
 | `flow/`, `scripts/` | the layout stages, the hand-off views, the reports and the layout checks |
 | `tests/cases/` | inputs written for the project's own checks and the sign-off's planted faults |
 | `tools/` | everything that names the tools |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configurations of releases 1.1 (`pdcch.toml`) and 1.2 (`pdcch_eco.toml`) and the locked limits |
+| `eco/` | release 1.2's ECO: its RTL and bench patches, spare mapping, layout script and make rules |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
