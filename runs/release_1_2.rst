@@ -334,3 +334,48 @@ the ECO netlist against chains of the rebuilt layout. Run s14 was stopped,
 and its figures are not used. The simulations now take their RTL from
 ``SIM_RTL_LIST`` (commits 3c29a39 and 03e598c), which leaves the synthesis
 stamp alone, and the release run was made again from commit 03e598c.
+
+The release run, s15
+--------------------
+
+Run s15 was ``make signoff RECORD=1`` on a clean checkout of commit
+03e598c with an empty build folder, 14 sign-off cores. It rebuilt release
+1.1 (``10_final.def`` and ``10_final.v`` equal to run s11's) and the ECO
+(mapping and DEF equal to e1's), ran both configurations one after the
+other with the own checks on the ECO layout beside them, and wrote the
+ECO's hand-off folder. Release 1.1's 23 recorded figures came out as
+recorded, and the 23 of ``pdcch-eco`` were written to ``runs/signoff.csv``
+(which is why the hand-off manifest names commit 03e598c "with uncommitted
+changes": the run itself wrote the record). ``make signoff`` exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS pdcch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS pdcch-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS  frozen       17 of 17 items passed, 624 s
+   PASS  rtl          7 of 7 items passed, 2659 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 100 s
+   own check check-routed: pass
+   own check check-crossbar-routes: pass
+   own check check-abstract: pass
+   own check scan-sim: pass
+   own check scan-capture-sim: pass
+   own check reset-sim: pass
+   own check hash-check: pass
+   own check sram-read-check: pass
+
+Its figures are those of s13 to the last digit: setup +24.0 ps (func, SS)
+and +4.78 ns (shift), hold +29.8 ps at SS and +12.8 ps at FF in both modes,
+IR drop 0.63% and 0.58%, core_clk port skew 25.4 ps, power 23.26 mW, cell
+area 8,930.4 um2, mutants 86.7% and 90% (survivors 2, 4, 21 and 28, and in
+control 92 and 110, with 91 set aside by rule), coverage 99.07% and 98.37%.
+Survivor 110 (``!group_done`` stuck at 0 in the candidate unit's ``fire``)
+is new in this draw and was not looked into.
+
+The manifest's notes:
+
+.. code-block:: text
+
+   mask layers changed against release 1.1: V1 (14 nets), M2 (14 nets), V2 (13 nets), M3 (13 nets), V3 (8 nets), M4 (8 nets); unchanged by the frozen check: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+   spares used: inv 2, mux 1, nand 2, nor 1;spares left: buf 48, flop 48, inv 46, mux 23, nand 46, nor 47

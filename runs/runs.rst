@@ -318,3 +318,14 @@ parasitics.
      -
      - not used
      - *Release 1.2: status counters held at 255, a metal-only ECO*
+   * - s15, make signoff RECORD=1 from a clean checkout (release 1.2)
+     - commit 03e598c
+     - SIGNOFF PASS for 1.1 (29 passed) and for the ECO (30 passed), record of pdcch-eco written, every own check passed
+     - 48,359 and 48,464
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - 20,069 (51.7%), cell area 8,930, V4 to M9 unchanged
+     - *Release 1.2: status counters held at 255, a metal-only ECO*

@@ -22,3 +22,26 @@ pdcch,setup_slack_ns,0.024019
 pdcch,synth_cells,48359
 pdcch,timed_endpoints,48546
 pdcch,wire_length_um,467690
+pdcch-eco,bench_cce_burst_beats,446
+pdcch-eco,bench_cce_burst_cycles,446
+pdcch-eco,bench_coreset_interval_cycles,2565
+pdcch-eco,bench_eq_lanes,4
+pdcch-eco,bench_equalize_cycles,873
+pdcch-eco,bench_ingest_wait_cycles,1339
+pdcch-eco,bench_overlap_beats,583
+pdcch-eco,bench_overlap_cycles,631
+pdcch-eco,cce_cycles_per_beat,1
+pdcch-eco,cell_area_um2,8930.38
+pdcch-eco,core_area_um2,38855.7
+pdcch-eco,coreset_lane_cycles,3492
+pdcch-eco,die_area_um2,40676.5
+pdcch-eco,excepted_endpoints,2159
+pdcch-eco,exceptions,14
+pdcch-eco,hold_slack_ns,0.012846
+pdcch-eco,max_delays_ns,0.941
+pdcch-eco,period_ns,0.941
+pdcch-eco,power_mw,23.2568
+pdcch-eco,setup_slack_ns,0.024017
+pdcch-eco,synth_cells,48464
+pdcch-eco,timed_endpoints,48546
+pdcch-eco,wire_length_um,467790

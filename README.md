@@ -38,12 +38,13 @@ rebuilds its database. The ECO's own configuration
 1.1's layout (ports, placement, base layers, pins, outline, clock tree and
 the layers V4 to M9) and goals of no cell added, removed, moved or resized.
 The record is *Release 1.2: status counters held at 255, a metal-only ECO*.
-The whole sign-off of the ECO's layout (run s13) passed every check but the
-record, which had no row yet for the new configuration, and every own check
-passed on that layout. The first clean release run (s14) was stopped on a
-fault of the make rules, which is mended; the release runs on commit
-03e598c (s15, then s16 with the release bars) are recorded in runs/ as they
-end, and release 1.2 is not signed off until s16 gives SIGNOFF PASS.
+`make signoff RECORD=1` on a clean checkout of commit 03e598c (run s15)
+rebuilt release 1.1 to the byte, then the ECO, gave
+`SIGNOFF PASS pdcch: 29 passed` and `SIGNOFF PASS pdcch-eco: 30 passed`, and
+passed every own check on the ECO's layout. The release run of the ECO's
+configuration (s16) is recorded in runs/ when it has ended. An earlier
+clean run (s14) was stopped on a fault of the make rules, now mended, and
+its record says why.
 
 Release 1.1 is built from commit a5b864f, and the commits after it add only
 documents and the records of its runs. `make signoff RECORD=1` on a clean
@@ -78,11 +79,11 @@ typical-only views; flat timing of four copies and ATPG were not run.
 
 ## Targets
 
-Figures of release 1.2 come from run s13, the whole sign-off of the ECO's
-layout e1 (the clean rebuild of run s14 gave the same DEF byte for byte),
-from the project's own checks on e1, and from the `test=workload` bench
-run; those of release 1.1 from run s11. The runs are recorded in runs/
-(*Runs* and the release records).
+Figures of release 1.2 come from run s15 (`make signoff RECORD=1` on a
+clean checkout of commit 03e598c), whose figures are in `runs/signoff.csv`
+under `pdcch-eco`, and from its `test=workload` bench run; those of release
+1.1 from run s11. The runs are recorded in runs/ (*Runs* and the release
+records).
 
 | target | limit | measured in 1.2 | 1.1 | state |
 |---|---|---|---|---|
