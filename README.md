@@ -67,9 +67,11 @@ can reach, spare cells for metal-only ECOs, and the integration notes.
 
 Open, and written down in the run records and the design review: no
 register tells release 1.1 from 1.2; during and just after a core reset the
-ring's status copies show counts from before it; a mutant of the hashing
-multiplier's clock-gate enable survives in 1.2's draw, and 4, 21 and 28 as
-in 1.1; the SRAM clock taps reach 14 to 43 ps of lead at SS instead of the
+ring's status copies show counts from before it; in 1.2's draw of mutants
+survive 2 (the hashing multiplier's clock-gate enable, argued to change no
+output), 110 (the candidate unit's `fire`, not looked into), and 4, 21, 28
+and 92 as in 1.1; the release run of release 1.1's configuration was not
+repeated at 1.2's commit, whose 1.1 layout is s11's to the byte; the SRAM clock taps reach 14 to 43 ps of lead at SS instead of the
 60 ps aimed at, so 619 hold cells stand at SRAM inputs; a stuck SRAM clock
 gate is not seen by scan; the bench's beat compare lets unknown bits
 through, which `make sram-read-check` covers beside it; the DRC deck runs on
