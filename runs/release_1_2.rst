@@ -379,3 +379,38 @@ The manifest's notes:
 
    mask layers changed against release 1.1: V1 (14 nets), M2 (14 nets), V2 (13 nets), M3 (13 nets), V3 (8 nets), M4 (8 nets); unchanged by the frozen check: V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
    spares used: inv 2, mux 1, nand 2, nor 1;spares left: buf 48, flop 48, inv 46, mux 23, nand 46, nor 47
+
+The release run, s16
+--------------------
+
+Run s16 was ``signoff run signoff/pdcch_eco.toml --release`` on s15's build
+and record, 15 cores:
+
+.. code-block:: text
+
+   PASS  frozen       17 of 17 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 116 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Nothing is pending. Release 1.2 is signed off.
+
+Not checked
+-----------
+
+- The release run of release 1.1's configuration was not repeated at
+  1.2's commit. Its layout in s15 is s11's to the byte, s15 gave it
+  SIGNOFF PASS with every recorded figure unchanged, and s12 is its release
+  run.
+- No bench run puts a counted event in the same cycle as a core reset's
+  assertion. The reviewer checked that case on the cones and in a unit
+  simulation only.
+- Survivor 2 is argued equivalent and not tested. Survivor 110 was not
+  looked into. 4, 21, 28 and 92 are carried over from release 1.1.
+- The shift-mode timing models were written, but no top was timed with
+  them. The writer leaves out the hold exceptions between the clocks on
+  D pins.
+- The carry-overs of release 1.1 stand: DRC on the windows that the
+  sign-off draws, 1,188 compare points on random cycles, typical-only SRAM
+  views, no flat timing of four copies, no ATPG.

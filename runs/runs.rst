@@ -329,3 +329,14 @@ parasitics.
      - 0
      - 20,069 (51.7%), cell area 8,930, V4 to M9 unchanged
      - *Release 1.2: status counters held at 255, a metal-only ECO*
+   * - s16, signoff run --release of pdcch-eco on s15's build
+     - commit 03e598c
+     - SIGNOFF PASS with the release bars (31 passed, record 25 of 25, faults 1 of 1), nothing pending
+     - 48,464
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - as s15 (same layout)
+     - *Release 1.2: status counters held at 255, a metal-only ECO*

@@ -41,10 +41,12 @@ The record is *Release 1.2: status counters held at 255, a metal-only ECO*.
 `make signoff RECORD=1` on a clean checkout of commit 03e598c (run s15)
 rebuilt release 1.1 to the byte, then the ECO, gave
 `SIGNOFF PASS pdcch: 29 passed` and `SIGNOFF PASS pdcch-eco: 30 passed`, and
-passed every own check on the ECO's layout. The release run of the ECO's
-configuration (s16) is recorded in runs/ when it has ended. An earlier
-clean run (s14) was stopped on a fault of the make rules, now mended, and
-its record says why.
+passed every own check on the ECO's layout. `signoff run --release` of the
+ECO's configuration on that build (run s16) gave
+`SIGNOFF PASS pdcch-eco: 31 passed`, with every recorded figure matched and
+nothing pending, so release 1.2 is signed off. An earlier clean run (s14)
+was stopped on a fault of the make rules, now mended, and its record says
+why.
 
 Release 1.1 is built from commit a5b864f, and the commits after it add only
 documents and the records of its runs. `make signoff RECORD=1` on a clean
