@@ -30,10 +30,14 @@ help:
 	@echo "make sram-read-check  the bench's runs with SRAM read data unknown outside the cycle after a read"
 	@echo "make early        the sign-off's early constraint and tap check on the stitched layout"
 	@echo "make ci           everything that CI runs"
-	@echo "make signoff      releases 1.1 and 1.2 rebuilt, both whole sign-offs and the own checks on 1.2"
+	@echo "make signoff      releases 1.1, 1.2 and the 1.2 GHz grade rebuilt, three whole sign-offs and the own checks"
 	@echo "make eco-route    release 1.2: the status counter ECO on release 1.1's routed layout"
 	@echo "make eco-views    release 1.2's hand-off views, with timing models of both modes"
 	@echo "make eco-bench    release 1.2's lock, design and bench checks on its patched copy"
+	@echo "make grade-route  the 1.2 GHz grade's flow to the routed layout (grade-synth, grade-place and so on)"
+	@echo "make grade-before release 1.2's routed layout timed at 833 ps with its sign-off parasitics"
+	@echo "make grade-signoff  the grade's whole sign-off, own checks and hand-off folder"
+	@echo "make grade-leakage  leakage of release 1.2 and of the grade at TT and SS, by Vt"
 
 # ============================================================================
 # FLOW
@@ -169,6 +173,9 @@ VIEW_INPUTS := $(ROUTE_DIR)/10_final.odb flow/views.tcl $(ROUTE_COMMON)
 VIEW_CORNER_ss := slow
 VIEW_CORNER_tt := typical
 VIEW_CORNER_ff := fast
+# The own checks of a layout name its folders, so that they can judge another build's.
+CHECK_ROUTE_DIR ?= $(ROUTE_DIR)
+CHECK_VIEW_DIR ?= $(VIEW_DIR)
 
 $(VIEW_DIR)/pdcch.lef $(VIEW_DIR)/pdcch.sdc $(VIEW_DIR)/pdcch_shift.sdc $(VIEW_DIR)/pdcch.v $(VIEW_DIR)/pdcch.spef &: \
     $(VIEW_INPUTS)
@@ -334,8 +341,7 @@ picture: doc/images/pdcch_place.png doc/images/pdcch_route.png doc/images/pdcch_
 # macros and unconnected supplies. check-floorplan holds the layout to the floorplan
 # and scan targets.
 CHECK_STAGE ?= 6_place
-CHECK_ROUTE_DIR ?= $(ROUTE_DIR)
-CHECK_VIEW_DIR ?= $(VIEW_DIR)
+FLOORPLAN_LIMITS ?= signoff/pdcch.limits.toml
 
 .PHONY: flow-check flow-check-fault check-floorplan check-floorplan-fault check-routed check-slvt-fault check-crossbar-routes \
   check-crossbar-routes-fault equiv ci-flow
@@ -368,7 +374,8 @@ check-floorplan-fault: $(PLACE_DIR)/$(CHECK_STAGE).odb
 
 # The routed layout against the same targets, and the SLVT share.
 check-routed: $(CHECK_ROUTE_DIR)/10_final.odb
-	python3 scripts/check_floorplan.py --routed --def $(CHECK_ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS))
+	python3 scripts/check_floorplan.py --routed --def $(CHECK_ROUTE_DIR)/10_final.def $(addprefix --lef ,$(KIT_LEFS)) \
+	  --limits $(FLOORPLAN_LIMITS)
 
 # The SLVT count must fail on a layout whose LVT cells are all swapped to SLVT.
 SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -431,17 +438,18 @@ model-check:
 early: $(PLACE_DIR)/5_scan_stitch.odb
 	$(call signoff_run,$(SIGNOFF_CONFIG),--early $(PLACE_DIR)/5_scan_stitch.def,early)
 
-ci: model-check bench eco-bench hash-check sram-read-check ci-flow early cell-report-fault power-split-fault \
-  map-spares-fault
+ci: model-check bench eco-bench grade-design hash-check sram-read-check ci-flow early cell-report-fault \
+  power-split-fault map-spares-fault
 
 # ============================================================================
 # SIGN-OFF
 # ============================================================================
-# make signoff rebuilds release 1.1's layout and then the ECO of release 1.2 on it,
-# runs the whole sign-off command on each, one after the other, with the project's
-# own checks on the ECO's layout beside them, and writes the ECO's hand-off folder. Every step runs even after a
-# failure, and the target passes only with SIGNOFF PASS from both configurations
-# and every own check passing.
+# make signoff rebuilds release 1.1's layout, the ECO of release 1.2 on it and the
+# 1.2 GHz grade, runs the whole sign-off command on each, one after the other,
+# with the project's own checks on the ECO's and the grade's layouts beside them,
+# and writes both hand-off folders. Every step runs even after a failure, and the
+# target passes only with SIGNOFF PASS from all three configurations and every own
+# check passing.
 # RECORD=1 renews runs/signoff.csv, and RELEASE=1 applies the release bars.
 OWN_CHECKS := check-routed check-crossbar-routes check-abstract scan-sim scan-capture-sim reset-sim hash-check sram-read-check
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
@@ -455,18 +463,27 @@ endef
 
 .PHONY: signoff
 signoff:
-	$(MAKE) route gds views eco-route eco-gds eco-views
+	$(MAKE) route gds views eco-route eco-gds eco-views grade-gds grade-all-views
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1; echo $$? > $(BUILD)/signoff/eco-own-checks.status; \
+	  $(MAKE) grade-own-checks > $(BUILD)/signoff/grade-own-checks.log 2>&1; } & checks=$$!; \
 	$(call signoff_whole,$(SIGNOFF_CONFIG),$(TOP)); \
 	$(call signoff_whole,$(ECO_CONFIG),pdcch-eco); \
+	$(call signoff_whole,$(GRADE_CONFIG),pdcch_1g2); \
 	wait $$checks || status=1; \
-	cat $(ECO_DIR)/own_checks.txt; \
+	grep -qx 0 $(BUILD)/signoff/eco-own-checks.status || status=1; \
+	cat $(ECO_DIR)/own_checks.txt $(GRADE_DIR)/own_checks.txt; \
 	$(MAKE) eco-handoff > $(BUILD)/signoff/eco-handoff.log 2>&1 || { echo "eco handoff: FAIL"; status=1; }; \
+	$(MAKE) grade-handoff > $(BUILD)/signoff/grade-handoff.log 2>&1 || { echo "grade handoff: FAIL"; status=1; }; \
 	exit $$status
 
 # ============================================================================
 # ECO
 # ============================================================================
 include eco/status_saturate/eco.mk
+
+# ============================================================================
+# SPEED GRADE
+# ============================================================================
+include grade/1g2/grade.mk

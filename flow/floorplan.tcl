@@ -223,4 +223,27 @@ set west_pins [lmap bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $west_pins -region left:*
 place_pins -hor_layers $floorplan(pin_layer) -ver_layers M5 -exclude top:* -exclude bottom:*
 
+# A build that must fit another's slot takes that build's pin shapes instead, one
+# for one, and fails on a port that the table leaves out.
+if {[info exists floorplan(pins)]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  }
+  foreach row $floorplan(pins) {
+    lassign $row name layer x_min y_min x_max y_max status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: the pin table names $name, which the design lacks" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] $x_min $y_min $x_max $y_max
+    $bpin setPlacementStatus $status
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "floorplan: the pin table leaves out [$bterm getName]"
+    }
+  }
+  puts "floorplan: [llength $floorplan(pins)] pin shapes taken from the pin table"
+}
+
 save_stage 1_floorplan

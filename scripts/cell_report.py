@@ -59,7 +59,7 @@ def kit_lefs():
     if not home:
         raise ReportError("FLOW_HOME is not set, so the kit's LEF files can't be found")
     folder = os.path.join(home, "platforms", "asap7", "lef")
-    names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+    names = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
              "fakeram_256x128.lef", "fakeram_256x64.lef", "fakeram7_64x256.lef"]
     return [os.path.join(folder, name) for name in names]
 
@@ -450,6 +450,39 @@ def unit_of(name):
     return found.group(1) if found else "(top)"
 
 
+# Vt of a master from its name
+def vt_of(master):
+    found = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+    return found.group(1) if found else "-"
+
+
+# The unit of a cell: its own, where its name carries one, or else the unit that
+# most of the named cells that its outputs reach belong to.
+def units_by_cone(netlist):
+    found = {}
+
+    def reach(cell, depth):
+        if cell in found:
+            return found[cell]
+        own = re.match(r"^(u_[A-Za-z0-9_]+)\.", plain(cell))
+        if own:
+            found[cell] = own.group(1)
+            return found[cell]
+        if depth > 64:
+            return None
+        found[cell] = None
+        votes = collections.Counter()
+        for net in netlist.outputs(cell):
+            for load, pin in netlist.loads.get(net, []):
+                unit = "(port)" if load == "PIN" else reach(load, depth + 1)
+                if unit is not None:
+                    votes[unit] += 1
+        found[cell] = votes.most_common(1)[0][0] if votes else "(top)"
+        return found[cell]
+
+    return {cell: reach(cell, 0) or "(top)" for cell in netlist.layout.cells}
+
+
 def hold_chains(netlist):
     cells = [name for name in netlist.layout.cells if HOLD_CELL.match(name)]
     members = set(cells)
@@ -651,6 +684,26 @@ def main():
             placed_area += area
     print(f"{'all but physical':<20} {'':<24} {placed_cells:>8} {placed_area:>11.2f}")
     print(f"{'all':<20} {'':<24} {total_cells:>8} {total_area:>11.2f}")
+    print()
+
+    # CELLS BY VT AND UNIT
+    # Physical cells are left out, as the SLVT share counts them.
+    logic = [name for name, master in layout.cells.items()
+             if not is_physical(master) and masters[master]["class"] != "BLOCK"]
+    cone_units = units_by_cone(netlist)
+    vt_counts = collections.defaultdict(collections.Counter)
+    for name in logic:
+        vt_counts[cone_units[name]][vt_of(layout.cells[name])] += 1
+    flavours = sorted({vt for counter in vt_counts.values() for vt in counter})
+    all_slvt = sum(counter["SL"] for counter in vt_counts.values())
+    print(f"CELLS BY VT AND UNIT: {all_slvt} SLVT of {len(logic)} cells, {100 * all_slvt / max(len(logic), 1):.1f}%")
+    print(f"{'unit':<20} {'cells':>8} " + " ".join(f"{vt:>7}" for vt in flavours) +
+          f" {'SLVT %':>7} {'of all SLVT':>11}")
+    for unit in sorted(vt_counts):
+        counter = vt_counts[unit]
+        cells = sum(counter.values())
+        print(f"{unit:<20} {cells:>8} " + " ".join(f"{counter[vt]:>7}" for vt in flavours) +
+              f" {100 * counter['SL'] / cells:>7.1f} {100 * counter['SL'] / max(all_slvt, 1):>11.1f}")
     print()
 
     # HOLD CHAINS

@@ -21,6 +21,7 @@ UNITS = [
     ("spares", ["spare_"], 0xFFFFFF),
 ]
 OTHER_COLOUR = 0x505050
+MARKED_COLOUR = 0xFF0000
 MACRO_COLOUR = 0xB4B4B4
 PIN_COLOURS = {"west": 0xFF5050, "east": 0xFF5050}
 TEXT_COLOUR = 0xFFFFFF
@@ -104,6 +105,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark-vt", help="draw the cells of this Vt (such as SL) in red, over their unit")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -113,13 +115,14 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("pdcch")
-    layer_names = ["other"] + [label for label, _, _ in UNITS] + ["macro", "pin", "text"]
+    layer_names = ["other"] + [label for label, _, _ in UNITS] + ["marked", "macro", "pin", "text"]
     layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(layer_names)}
     regions = {name: db.Region() for name in layer_names}
 
     # CELLS AND MACROS
     generator = db.TextGenerator.default_generator()
     sums = {label: [0.0, 0.0, 0] for label, _, _ in UNITS}
+    marked = 0
     for name, master, x, y, orient in components:
         if master.startswith(SKIPPED_MASTERS):
             continue
@@ -143,6 +146,9 @@ def main():
             regions["text"].insert(glyphs)
             continue
         regions[label or "other"].insert(box)
+        if args.mark_vt and master.endswith(f"_ASAP7_75t_{args.mark_vt}"):
+            regions["marked"].insert(box)
+            marked += 1
         if label:
             sums[label][0] += box.center().x
             sums[label][1] += box.center().y
@@ -182,7 +188,9 @@ def main():
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    colours = {"other": OTHER_COLOUR, "macro": MACRO_COLOUR, "pin": PIN_COLOURS["west"], "text": TEXT_COLOUR}
+    if args.mark_vt and marked == 0:
+        raise ValueError(f"no cell of Vt {args.mark_vt} to mark")
+    colours = {"other": OTHER_COLOUR, "marked": MARKED_COLOUR, "macro": MACRO_COLOUR, "pin": PIN_COLOURS["west"], "text": TEXT_COLOUR}
     colours.update({label: colour for label, _, colour in UNITS})
     for name in layer_names:
         node = lay.LayerPropertiesNode()
@@ -196,7 +204,8 @@ def main():
     view.zoom_box(db.DBox(left / 1000 - 4, bottom / 1000 - 4, right / 1000 + 4, topmost / 1000 + 4))
     height = round(args.width * (topmost - bottom + 8000) / (right - left + 8000))
     view.save_image(args.out, args.width, height)
-    print(f"unit picture: {args.out}, {args.width} x {height} pixels, {len(components)} components, {len(pins)} pins")
+    print(f"unit picture: {args.out}, {args.width} x {height} pixels, {len(components)} components, {len(pins)} pins"
+          + (f", {marked} {args.mark_vt} cells marked" if args.mark_vt else ""))
     return 0
 
 

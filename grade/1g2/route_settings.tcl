@@ -1,0 +1,13 @@
+
+# ============================================================================
+# GRADE 1G2: CORNERS
+# ============================================================================
+# Every corner reads the SLVT twins beside the LVT cells.
+set corner_libs [dict create \
+  slow [concat [kit_libs SS] [slvt_libs SS] $macro_libs] \
+  fast [concat [kit_libs FF] [slvt_libs FF] $macro_libs] \
+  typical [concat [kit_libs TT] [slvt_libs TT] $macro_libs]]
+
+# FILL
+# SLVT cells take SLVT fillers beside them.
+lappend route(fillers) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
