@@ -11,3 +11,8 @@ set corner_libs [dict create \
 # FILL
 # SLVT cells take SLVT fillers beside them.
 lappend route(fillers) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# HOLD ECO
+# The grade's first sign-off read 2.7 ps less hold than the flow at an SRAM data
+# pin at FF (9.4 against 12.1 ps), so the ECO aims further past the 10 ps kept.
+set eco(hold_margin) 15.0
