@@ -8,6 +8,14 @@ read_db $::env(LEAKAGE_DB)
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 
+# A cell without its Liberty would count as no leakage.
+set unread {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  if {[llength [get_lib_cells -quiet */$master]] == 0} { lappend unread $master }
+}
+if {[llength $unread]} { error "leakage: no Liberty for [llength $unread] masters, such as [lrange $unread 0 4]" }
+
 set by_vt [dict create]
 set total 0.0
 foreach inst [get_cells *] {

@@ -12,6 +12,15 @@ set ::clock_tree_built 1
 read_sdc $::env(RETIME_SDC)
 read_spef $::env(RETIME_SPEF)
 
+# Every cell that the timing needs must have its Liberty, or its arcs would be
+# left out without a word.
+set unread {}
+foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { [$inst getMaster] getName }]] {
+  if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+  if {[llength [get_lib_cells -quiet */$master]] == 0} { lappend unread $master }
+}
+if {[llength $unread]} { error "retime: no Liberty for [llength $unread] masters, such as [lrange $unread 0 4]" }
+
 proc unit_of {name} {
   if {[regexp {^(u_[a-z_0-9]+)[./]} $name -> unit]} { return $unit }
   if {![string match */* $name] && ![string match *.* $name]} { return port }
