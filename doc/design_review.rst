@@ -406,3 +406,59 @@ on release 1.1's netlist).
      - The interface says so, and that a driver takes the release from the
        chip's documentation. No further ECO was made for it.
      - not covered
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The grade runs ``core_clk`` at 833 ps with release 1.2's function and pins.
+A reviewer who had no part in it read the grade's constraints against
+release 1.2's, its settings and Vt plan, its sign-off configuration and the
+first whole sign-off of its layout (run s17), and timed that layout in
+sessions of its own on the sign-off's database and parasitics, one corner
+each. It worked FF hold on the cones that took SLVT (least 13.6 ps in both
+modes), the SRAM paths (202 ps of setup into the macros at SS, 471 ps on
+their read data, 131 ps of hold at FF on it, and 221 ps on the SRAM gates'
+enables), the clock-gate enables (``cce_ready`` into the output register's
+gate +37.3 ps, ``re_tvalid`` into ingest's gates +78.5 ps), the 833 ps
+bounds of the resets and crossings (least +16.6 ps, from ``scan_in[4]`` to
+the first flop of its chain) and the port budgets (RE inputs +50.1 ps,
+``cce_ready`` +37.3 ps, port register skew 33.0 ps). The grade's SDC
+differs from release 1.2's only in the period and the three bounds, and
+every exception keeps its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - Hold at FF in both modes is 9.4 ps, below the 10 ps kept for the
+       chip's flat timing, from ``u_ingest.rebuf_wdata[102]`` into
+       ``u_re_buf_1.u_macro/wd_in[102]``: data at 221.6 ps against a
+       required 212.2 ps (macro clock at 165.5 ps, 50 ps library hold,
+       8 ps uncertainty, 11.3 ps of reconvergence credit). The flow's own
+       extraction gave 12.1 ps on the same path, and its hold ECO stopped
+       at 12 ps.
+     - The grade's hold ECO aims at 15 ps.
+     - run s18, sign-off slack at FF in both modes
+   * - G2
+     - serious
+     - Gate-level runs fail at core cycle 4 with ``ring_out_valid without a
+       byte on ring_in one cycle before``. At 833 ps the bench's
+       ``start_resets`` arms its checks at 2.916 ns, three core edges after
+       the resets at 1 ns, and the first ``ring_clk`` edge comes at
+       3.217 ns, so the ring monitor judges the node's output register in
+       its start state. At 941 ps the bench arms at 3.294 ns, after that
+       edge. The sign-off's final-netlist bench fails at 0.833 ns and
+       passes at 0.941 ns from the same start.
+     - None in the grade. The interface lets ``ring_out_valid`` fall at
+       the first or second ``ring_clk`` edge of the reset, the grade keeps
+       release 1.2's function, and the bench is locked. The item stands
+       in the pending list until the bench arms after the first
+       ``ring_clk`` edge.
+     - the sign-off's gatesim of ``pdcch_1g2``, open

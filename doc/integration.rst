@@ -21,7 +21,8 @@ Pins
 ----
 
 Every signal pin is a 0.084 x 0.024 um M4 shape on the die edge. The
-positions are the pin centres, from the south edge of the die.
+positions are the pin centres, from the south edge of the die. They are the
+same in releases 1.1 and 1.2 and in the 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -33,31 +34,31 @@ positions are the pin centres, from the south edge of the die.
    * - ``re_tdata[127:0]``
      - 128
      - west
-     - 30.92 to 78.54
+     - 30.54 to 102.25
    * - ``re_tvalid``, ``re_tlast``, ``re_tready``
      - 3
      - west
-     - 59.34 to 78.16
+     - 61.93 to 70.67
    * - ``re_tuser[15:0]``
      - 16
      - west
-     - 0.78 to 142.76
+     - 0.78 to 71.63
    * - ``core_clk``, ``core_rst_n``
      - 2
      - west
-     - 79.12 and 57.13
+     - 77.58 and 64.33
    * - ``ring_clk``, ``ring_rst_n``
      - 2
      - west
-     - 71.92 and 71.24
+     - 63.28 and 61.16
    * - ``ring_in_data[7:0]``, ``ring_in_valid``
      - 9
      - west
-     - 11.92 to 88.33
+     - 68.94 to 133.26
    * - ``ring_out_data[7:0]``, ``ring_out_valid``
      - 9
      - west
-     - 23.15 to 54.44
+     - 2.12 to 4.72
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 32
      - west
@@ -65,7 +66,7 @@ positions are the pin centres, from the south edge of the die.
    * - ``scan_en``, ``test_mode``
      - 2
      - west
-     - 68.65 and 63.76
+     - 73.74 and 58.67
    * - ``cce_data[755:0]``
      - 756
      - east
@@ -569,6 +570,55 @@ layers that changed: only M2 to M4 and the cuts V1 to V3 (14 nets
 rerouted), while the sign-off's frozen check found V4 to M9 unchanged. A
 chip that has taken in release 1.1 needs new masks for M2 to M4 and V1 to V3
 only.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (``pdcch_1g2``) is release 1.2's function laid out again for
+``core_clk`` at 833 ps. It fits the same slot: the outline, the port names,
+every pin shape and the pin order are release 1.2's, which the sign-off's
+frozen check holds against release 1.2's routed DEF, and ``make
+check-abstract`` finds access to all 978 signal pins of each abstract. The
+port budgets are the same absolute figures, so the neighbours see no change
+in func mode beyond the faster clock, and shift mode is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - 1.2 GHz grade
+   * - ``core_clk``
+     - 941 ps
+     - 833 ps
+   * - reset and crossing bound
+     - 941 ps
+     - 833 ps
+   * - layout
+     - release 1.1's, with a metal-only ECO
+     - its own synthesis, placement, tree and routes
+   * - cells with SLVT
+     - none
+     - 13.3% (7,766 of 58,228), 60% of them in the equalizer
+   * - hold kept at SS and FF, both modes
+     - 12.8 ps at FF, 29.8 ps at SS
+     - 12.7 ps at FF, 31.0 ps at SS
+   * - power on the workload at TT
+     - 23.3 mW
+     - 24.7 mW (run s17)
+   * - leakage of the cells at TT and SS
+     - 0.064 and 0.624 mW
+     - 0.142 and 1.074 mW
+   * - timing models
+     - Liberty of both modes at SS, TT and FF
+     - the same, from the grade's layout
+
+A chip must take the timing models, netlist, SPEF and GDS of the grade that
+it places. The two grades' netlists and layouts differ in every cell, so an
+ECO made on one does not carry over to the other. The grade has its own 288
+spare cells in the same 24 clusters. ``make signoff`` builds the grade's
+hand-off folder in ``build/grade_1g2/handoff``, with the same files as
+release 1.2's.
 
 What rests on estimates
 -----------------------

@@ -1071,3 +1071,214 @@ between the two counters:
 Net and gate names are those of release 1.1's routed netlist, where they
 are the synthesis's numbers. The run record of release 1.2 gives the
 router's report, the frozen figures and the timing of the new paths.
+
+Speed grade at 1.2 GHz
+----------------------
+
+A second grade of the block runs ``core_clk`` at 833 ps (1.2 GHz) at the
+same corner. It has release 1.2's function, clocks, modes, port names,
+outline, pin shapes and pin order, so a chip can place either grade in the
+same slot. Its sign-off configuration is ``signoff/pdcch_1g2.toml``, with
+limits that differ from the block's only in the period and in the maximum
+delay of the crossings and reset inputs (833 ps). The port budgets stay in
+absolute time, so the RE stream leaves 453 ps inside the block and the CCE
+link 413 ps.
+
+Budget
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 833
+   * - setup uncertainty
+     - -28
+   * - scan-flop clock-to-output, derated
+     - about -99
+   * - setup
+     - -25
+   * - clock OCV
+     - -15
+   * - left for data, divided by 1.05 for the data derate
+     - about 634
+
+Release 1.2 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.2's routed layout with the grade's constraints and
+release 1.2's sign-off parasitics at SS (``make grade-before``). It misses
+by 84.4 ps, with 682 ends failing and a TNS of -20.6 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit of the end
+     - failing ends
+     - TNS (ns)
+     - worst (ps)
+   * - equalizer
+     - 405
+     - -13.3
+     - -77.1
+   * - candidate unit (hashing)
+     - 154
+     - -4.0
+     - -84.4
+   * - estimator
+     - 107
+     - -3.0
+     - -72.6
+   * - configuration and status
+     - 9
+     - -0.2
+     - -27.9
+   * - crossbar, pilot generator, ingest
+     - 7
+     - -0.1
+     - -45.8
+
+Most failing paths have 12 to 23 cells. The worst are the hashing multiply
+into ``y`` (22 cells), the equalizer's first partial-product stage (16 to
+20 cells) and the estimator's rounding of the LS sums (21 cells). Three
+short paths fail too. ``cce_ready`` reaches the output register's clock
+gate through three gates and misses by 45.8 ps, because the gate's clock
+pin is 164 ps ahead of the mean register arrival and its setup is 93 ps.
+``re_tuser`` reaches ingest's frame context and its gate 14 ps late. The
+scan inputs reach the first flops of their chains, on ``ring_clk``, up to
+28 ps beyond the 833 ps bound of the crossings. The SRAMs keep 439 ps of
+slack on their read data and 217 ps on their inputs, and ``re_tready``
+keeps 53 ps.
+
+Plan
+~~~~
+
+The 84 ps are a seventh of a stage, spread over three arithmetic units, so
+we first tried the Vt plan with synthesis aimed at the new period, and kept
+an RTL change (moving one adder level of the hashing multiply across a
+register) for the case that this failed.
+
+- Synthesis is run at 833 ps with the SLVT twins of the LVT cells offered
+  beside them. It prices an SLVT cell as 4% larger than its LVT twin, so it
+  takes SLVT where the period asks for speed and keeps LVT elsewhere. The
+  structure stays that of release 1.2 (area within 0.2%).
+- Every repair step may swap a cell on a failing path to SLVT, which needs
+  no new placement because the twins share a footprint.
+- Flops and clock buffers stay LVT unless a repair swaps them, and RVT
+  stays barred.
+- The floorplan, macro places and orientations, power grid, scan chains,
+  clock gating, SRAM clock gates and taps and the 288 spare cells are
+  release 1.2's, and the pins are copied shape for shape from its routed
+  layout.
+- No RTL change is made.
+
+As built
+~~~~~~~~
+
+The plan met the period at its first attempt, and no RTL change was made.
+Synthesis at 833 ps kept release 1.2's structure (48,647 cells against
+48,472, area within 0.2%) and put 10.1% of the cells on SLVT. The repairs
+after placement took the share of the routed layout to 13.3% (7,766 of 58,228 cells, fill and taps not counted), against the limit of 32%.
+By unit, counting each unnamed cell with the unit whose registers most of
+its outputs reach (``make grade-cell-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - SLVT
+     - share of the unit
+     - share of all SLVT
+   * - equalizer
+     - 20,738
+     - 4,670
+     - 22.5%
+     - 60.1%
+   * - estimator and pilot generator
+     - 7,104
+     - 935
+     - 13.2%
+     - 12.0%
+   * - candidate unit
+     - 7,876
+     - 829
+     - 10.5%
+     - 10.7%
+   * - crossbar
+     - 7,238
+     - 570
+     - 7.9%
+     - 7.3%
+   * - ingest
+     - 3,837
+     - 430
+     - 11.2%
+     - 5.5%
+   * - ring, configuration and status
+     - 8,340
+     - 309
+     - 3.7%
+     - 4.0%
+   * - SRAM wrappers
+     - 997
+     - 17
+     - 1.7%
+     - 0.2%
+   * - port buffers
+     - 1,794
+     - 6
+     - 0.3%
+     - 0.1%
+   * - spare cells and their ties
+     - 304
+     - 0
+     - 0%
+     - 0%
+   * - all
+     - 58,228
+     - 7,766
+     - 13.3%
+     - 100%
+
+The equalizer's partial-product and scaling stages hold most of it, then
+the estimator, the hashing reduction and the crossbar's output path. Flops
+and clock buffers stayed LVT except where a repair swapped a flop on a
+critical path, and 70 clock gates, the output register's among them, were
+swapped to SLVT.
+
+SLVT costs leakage. The standard cells leak 0.142 mW at TT (0.085 mW of it in
+SLVT) and 1.074 mW at SS (0.520 mW in SLVT), against 0.064 and 0.624 mW in
+release 1.2 (``make
+grade-leakage``; the SRAMs add 1.031 mW from their typical view). At TT
+that is a small part of the workload's power, 24.7 mW (run s17) against the
+limit of 29.0 mW.
+
+SLVT also shortens short paths at FF. The least hold slack on paths
+through SLVT cells is 13.6 ps at FF in both modes, and the least over all
+ends is at an SRAM data input whose cells are all LVT. The grade's hold ECO
+aims at 15 ps instead of 12, because the grade's first sign-off read
+2.7 ps less there than the flow's extraction.
+
+The other paths fit as planned:
+
+- ``cce_ready`` into the output register's clock gate keeps 37.5 ps
+  at SS, since the gate and its three gates took SLVT and the gate a
+  smaller setup (ICGx8DC, 72.8 ps).
+- The RE inputs keep 26.1 ps inside the 453 ps that the 380 ps budget
+  leaves (``re_tuser`` into ingest's frame context), and the CCE outputs,
+  registered at the edge, keep 119.2 ps (``cce_valid`` through the reset
+  gate).
+- The SRAMs keep over 200 ps of setup on their inputs and over 450 ps on
+  their read data, and their gates' enables over 200 ps.
+- The scan inputs reach the first flop of their chains within the 833 ps
+  crossing bound with 17.0 ps to spare.
+
+The ``scan_en`` tree has 1,574 buffers against release 1.2's 787, because
+the flow leaves ``scan_en`` free and times it from its pin into every flop
+at 833 ps, although sign-off holds it by case analysis in func mode and
+times it at 10 ns in shift mode. A flow-only exception for that setup
+would save most of them (about 70 um2); it was not made, since it would
+change the flow files that release 1.1 rebuilds from.

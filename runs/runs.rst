@@ -340,3 +340,47 @@ parasitics.
      - 0
      - as s15 (same layout)
      - *Release 1.2: status counters held at 255, a metal-only ECO*
+   * - f1, 1.2 GHz grade: synthesis at 833 ps with SLVT offered, release 1.2's floorplan, pins from the placer
+     - commit 00a44bb's flow on the ECO's patched RTL (a08f7a0's tree), before the pin table
+     - routed and filled; stopped before sign-off, 169 of 980 pin shapes differ from release 1.2's
+     - 48,647 (10.1% SLVT)
+     - +17.0 (flow, extracted)
+     - 0
+     - +24.6 at SS, +12.1 at FF
+     - 0
+     - 0
+     - 20,188 (52.0%), SLVT 12.1% of 60,251 cells
+     - *Release 2.0: the 1.2 GHz grade*
+   * - f2, as f1 with release 1.2's pins, shape for shape
+     - commit 00a44bb (ECO's patched RTL)
+     - routed, filled, views
+     - 48,647
+     - +4.0 (flow, extracted)
+     - 0
+     - +31.6 at SS, +12.1 at FF
+     - 0
+     - 0
+     - 20,073 (51.7%), SLVT 13.4% of 58,129 cells
+     - *Release 2.0: the 1.2 GHz grade*
+   * - s17, whole sign-off of f2 (configuration pdcch_1g2)
+     - commit a08f7a0
+     - SIGNOFF FAIL: gatesim (the bench's start-up race at 833 ps) and record (no row yet); 29 passed, hold 9.4 ps at FF
+     - 48,639
+     - +8.1 (sign-off, extracted)
+     - 0
+     - +31.0 at SS, +9.4 at FF
+     - 0
+     - 0
+     - cell area 8,933.8, power 24.66 mW
+     - *Release 2.0: the 1.2 GHz grade*
+   * - f3, as f2 with the grade's hold ECO at 15 ps
+     - commit da180f1 (ECO's patched RTL)
+     - routed, filled, views; sign-off slack and electrical passed
+     - 48,647
+     - +8.1 (sign-off, extracted)
+     - 0
+     - +31.0 at SS, +12.7 at FF
+     - 0
+     - 0
+     - 20,080 (51.7%), SLVT 13.3% of 58,228 cells
+     - *Release 2.0: the 1.2 GHz grade*
