@@ -1140,8 +1140,8 @@ by 84.4 ps, with 682 ends failing and a TNS of -20.6 ns.
      - -0.1
      - -45.8
 
-Most failing paths have 12 to 23 cells. The worst are the hashing multiply
-into ``y`` (22 cells), the equalizer's first partial-product stage (16 to
+Most failing paths have 12 to 23 cells. The worst are the hashing step's
+reduction mod 65537 from ``product`` into ``y`` (22 cells), the equalizer's first partial-product stage (16 to
 20 cells) and the estimator's rounding of the LS sums (21 cells). Three
 short paths fail too. ``cce_ready`` reaches the output register's clock
 gate through three gates and misses by 45.8 ps, because the gate's clock
@@ -1157,7 +1157,7 @@ Plan
 
 The 84 ps are a seventh of a stage, spread over three arithmetic units, so
 we first tried the Vt plan with synthesis aimed at the new period, and kept
-an RTL change (moving one adder level of the hashing multiply across a
+an RTL change (moving one adder level of the hashing reduction across a
 register) for the case that this failed.
 
 - Synthesis is run at 833 ps with the SLVT twins of the LVT cells offered
@@ -1168,10 +1168,11 @@ register) for the case that this failed.
   no new placement because the twins share a footprint.
 - Flops and clock buffers stay LVT unless a repair swaps them, and RVT
   stays barred.
-- The floorplan, macro places and orientations, power grid, scan chains,
-  clock gating, SRAM clock gates and taps and the 288 spare cells are
-  release 1.2's, and the pins are copied shape for shape from its routed
-  layout.
+- The outline, macro places and orientations, power grid, 16 scan
+  chains, clock gating, SRAM clock gates and taps and the 288 spare cells
+  in 24 clusters are built by the same scripts and settings as for release
+  1.2, and the pins are copied shape for shape from its routed layout. The
+  macros stand exactly where release 1.2's do.
 - No RTL change is made.
 
 As built
