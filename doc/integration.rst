@@ -605,7 +605,7 @@ in func mode beyond the faster clock, and shift mode is the same.
      - 12.7 ps at FF, 31.0 ps at SS
    * - power on the workload at TT
      - 23.3 mW
-     - 24.7 mW (run s17)
+     - 24.7 mW (run s18)
    * - leakage of the cells at TT and SS
      - 0.064 and 0.624 mW
      - 0.142 and 1.074 mW

@@ -1254,7 +1254,7 @@ SLVT costs leakage. The standard cells leak 0.142 mW at TT (0.085 mW of it in
 SLVT) and 1.074 mW at SS (0.520 mW in SLVT), against 0.064 and 0.624 mW in
 release 1.2 (``make
 grade-leakage``; the SRAMs add 1.031 mW from their typical view). At TT
-that is a small part of the workload's power, 24.7 mW (run s17) against the
+that is a small part of the workload's power, 24.7 mW (run s18) against the
 limit of 29.0 mW.
 
 SLVT also shortens short paths at FF. The least hold slack on paths

@@ -324,3 +324,54 @@ CCE link's registers stand behind the output gate, which is clocked early.
 The register latency spread at FF is 33.8 ps against release 1.2's
 29.0 ps; the reviewer put the 70 SLVT clock gates back to LVT in a session
 of its own, and the spread narrowed by 0.7 ps only.
+
+Release run s18
+---------------
+
+Run s18 was ``make signoff RECORD=1 SIGNOFF_CORES=11`` on a clean clone
+of commit da180f1 with an empty build folder, in 202 minutes. It rebuilt
+release 1.1, the ECO of release 1.2 and the grade, and ran the three whole
+sign-offs one after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS pdcch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS pdcch-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF OPEN pdcch_1g2 (not signed off): 29 passed; open: gatesim; not applicable: antenna, rebuilt, levels, record
+
+- Release 1.1's and the ECO's ``10_final.def`` and ``10_final.v``, and 1.1's
+  synthesized netlist, are s15's byte for byte (their GDS files differ only
+  in the date records), and ``--record`` left their rows in
+  ``runs/signoff.csv`` as they were.
+- The grade's ``10_final.def`` is f3's byte for byte. Its figures:
+  setup +8.1 ps at SS and +4.82 ns in shift mode, hold +31.0 ps at SS and
+  +12.7 ps at FF in both modes, port register skew 33.0 ps, power 24.66 mW
+  on the workload at TT (1.20 mW of it leakage, with the SRAMs), cell area
+  8,940.7 um2, static IR drop 0.69% on the worse rail, mutants 86.7% and
+  90% in control, frozen 4 of 4 against release 1.2's routed DEF.
+- Of its 96 gate-level runs, 72 failed, each with only
+  ``ERROR core cycle 4: ring_out_valid without a byte on ring_in one cycle
+  before``, and 24 passed. The row in ``signoff/pending`` makes that check
+  open.
+- Every own check passed on the ECO's and the grade's layouts, and both
+  hand-off folders were written. The make target exited 2, since it asks
+  for SIGNOFF PASS from all three configurations.
+
+Not done or not checked
+-----------------------
+
+- ``signoff run --release`` of ``pdcch_1g2`` was not run: with the open
+  gate-level item it cannot pass the release bars.
+- Mutant 110 was not drawn in s18's draws, so the sign-off has not measured
+  the interleave test's new replay check. It was seen to fail the mutant in
+  the simulator and in Verilator, outside the sign-off.
+- The grade's gate-level runs are judged by the sign-off only through the
+  failing bench, so the grade's netlists have no full gate-level pass.
+  The 24 passing runs and the single failing line of the others are what
+  we have.
+- The cause of the 2.7 ps between the flow's and the sign-off's extraction
+  at the SRAM data pins was not looked into. The ECO's margin covers it.
+- The ``scan_en`` tree's extra buffers, which the flow's timing of
+  ``scan_en`` at 833 ps asks for, were left.
+- Flat timing of four copies of either grade and ATPG were not run. SRAM
+  timing and power rest on typical-only views and are estimates.

@@ -384,3 +384,14 @@ parasitics.
      - 0
      - 20,080 (51.7%), SLVT 13.3% of 58,228 cells
      - *Release 2.0: the 1.2 GHz grade*
+   * - s18, make signoff RECORD=1 from a clean checkout (releases 1.1, 1.2 and 2.0)
+     - commit da180f1
+     - SIGNOFF PASS pdcch (29) and pdcch-eco (30), unchanged; SIGNOFF OPEN pdcch_1g2 (29 passed, gatesim open); every own check passed
+     - 48,359, 48,464 and 48,639
+     - +24.0 (1.2), +8.1 (grade)
+     - 0
+     - +31.0 at SS, +12.7 at FF (grade)
+     - 0
+     - 0
+     - grade cell area 8,940.7, power 24.66 mW, SLVT 13.3%
+     - *Release 2.0: the 1.2 GHz grade*

@@ -1,7 +1,8 @@
 # Dahlgren-PDCCH
 
 The PDCCH DMRS channel estimator and candidate assembler of an NR handset
-modem, one flat block (`pdcch`) on ASAP7 at 1.0625 GHz (941 ps). It takes the
+modem, one flat block (`pdcch`) on ASAP7 at 1.0625 GHz (941 ps), with a
+second grade at 1.2 GHz (833 ps) that fits the same slot. It takes the
 REs of one CORESET from the FFT demapper on a 128-bit AXI4-Stream, estimates
 the channel from the DMRS, equalizes the data REs into 7-bit QPSK LLRs with
 four complex-multiply lanes, and hands the polar decoder one CCE (756 bits)
@@ -21,11 +22,32 @@ the red band on the east edge.
 
 ## Releases
 
-| release | commit | what changed | run behind its figures |
-|---|---|---|---|
-| 1.0 | f6491c4 | first signed-off block: outline frozen, 10 ps of hold kept for flat timing, spare cells, abstract and hand-off views | s8 (`make signoff RECORD=1`), s9 (`signoff run --release`) |
-| 1.1 | a5b864f | SRAM clocks gated by their access; hold cells at their cause (delay cells, scan chains in clock-leaf order, no shift-mode hold between the clocks on D pins, late clock gates' buffers bypassed); checks for the scan capture protocol and for SRAM read timing | s11 (`make signoff RECORD=1`), s12 (`signoff run --release`) |
-| 1.2 | 03e598c | metal-only ECO on 1.1's layout: FRAMES_DROPPED and AL_SKIPPED hold at 255 (six spare cells, 14 nets rerouted on M2 to M4, V4 to M9 and the base layers unchanged); timing models of shift mode | s15 (`make signoff RECORD=1`), s16 (`signoff run --release` of the ECO) |
+| release | grade | commit | what changed | run behind its figures |
+|---|---|---|---|---|
+| 1.0 | 1.0625 GHz | f6491c4 | first signed-off block: outline frozen, 10 ps of hold kept for flat timing, spare cells, abstract and hand-off views | s8 (`make signoff RECORD=1`), s9 (`signoff run --release`) |
+| 1.1 | 1.0625 GHz | a5b864f | SRAM clocks gated by their access; hold cells at their cause (delay cells, scan chains in clock-leaf order, no shift-mode hold between the clocks on D pins, late clock gates' buffers bypassed); checks for the scan capture protocol and for SRAM read timing | s11 (`make signoff RECORD=1`), s12 (`signoff run --release`) |
+| 1.2 | 1.0625 GHz | 03e598c | metal-only ECO on 1.1's layout: FRAMES_DROPPED and AL_SKIPPED hold at 255 (six spare cells, 14 nets rerouted on M2 to M4, V4 to M9 and the base layers unchanged); timing models of shift mode | s15 (`make signoff RECORD=1`), s16 (`signoff run --release` of the ECO) |
+| 2.0 | 1.2 GHz (`pdcch_1g2`) | da180f1 | release 1.2's function laid out again for `core_clk` at 833 ps in release 1.2's outline and pins: synthesis aimed at 833 ps with SLVT offered, SLVT by repair on failing paths (13.3% of cells), hold ECO at 15 ps; not signed off, gate-level runs open on the bench's start-up race at 833 ps | s18 (`make signoff RECORD=1`) |
+
+Release 2.0 is the 1.2 GHz grade (`pdcch_1g2`), built from commit
+da180f1 in a copy of its own (`build/grade_1g2`) from release 1.2's
+patched RTL, with the flow's scripts and the grade's settings in
+`grade/1g2/` (*PDCCH block specification*, Speed grade at 1.2 GHz; record
+*Release 2.0: the 1.2 GHz grade*). Release 1.2's layout missed 833 ps by
+84.4 ps in the hashing reduction, the equalizer's first multiply stage and
+the estimator's rounding. Synthesis aimed at 833 ps with the SLVT twins
+offered, and SLVT swaps in repair, met it at the first attempt with no RTL
+change: +8.1 ps of setup at SS and +12.7 ps of hold at FF at sign-off,
+13.3% SLVT, cell area 8,941 um2 and 24.7 mW on the workload at TT (limits 9,380 um2 and 29.0 mW). The
+outline, port names, pin shapes and pin order are release 1.2's (the
+sign-off's frozen check against its routed DEF), and `make check-abstract`
+reaches all 978 signal pins of the grade's abstract. The grade is **not
+signed off**: its gate-level runs fail at the bench's start, because at
+833 ps the locked bench judges `ring_out_valid` before the ring reset's
+first `ring_clk` edge, where the interface lets it fall at the first or
+second edge. The item stands in `signoff/pending`, and every other check
+passed in run s18 (`make signoff RECORD=1` on a clean checkout), which also
+rebuilt releases 1.1 and 1.2 to the byte and signed them off again.
 
 Release 1.2 is built from commit 03e598c. It is release 1.1's routed layout
 with one change made in spare cells and metal alone: the error counts
@@ -60,56 +82,69 @@ pins drew 22.9 of the 42.6 mW of release 1.0 while the macros were idle in
 buildable from its commit. `make handoff` gathers the views for chip
 integration (*Integration of the PDCCH block*).
 
-Closed: every target below; in 1.2 the status counters' change as a
+Closed: every target below for releases 1.1 and 1.2, and for the 1.2 GHz
+grade every target but its gate-level runs: 833 ps met at SS with 13.3%
+SLVT and no RTL change, 10 ps of hold kept at FF, release 1.2's outline and
+pins, power and area within the grade's limits; the bench now catches a
+counted event in the cycle of a core reset and the replay timing that
+mutant 110 changes; in 1.2 the status counters' change as a
 metal-only ECO with no cell changed and the layers from V4 up as in 1.1,
 and shift-mode timing models; in 1.1 power and the hold cells' area cut
 from 1.0 (*Release 1.1: SRAM clock gates and hold cells at their cause*),
 10 ps of hold left for the chip's flat timing, an abstract whose pins a top
 can reach, spare cells for metal-only ECOs, and the integration notes.
 
-Open, and written down in the run records and the design review: no
-register tells release 1.1 from 1.2; during and just after a core reset the
-ring's status copies show counts from before it; in 1.2's draw of mutants
-survive 2 (the hashing multiplier's clock-gate enable, argued to change no
-output), 110 (the candidate unit's `fire`, not looked into), and 4, 21, 28
-and 92 as in 1.1; the release run of release 1.1's configuration was not
-repeated at 1.2's commit, whose 1.1 layout is s11's to the byte; the SRAM clock taps reach 14 to 43 ps of lead at SS instead of the
-60 ps aimed at, so 619 hold cells stand at SRAM inputs; a stuck SRAM clock
-gate is not seen by scan; the bench's beat compare lets unknown bits
-through, which `make sram-read-check` covers beside it; the DRC deck runs on
-the windows that the sign-off draws; 1,188 compare points of the RTL check
-rest on random cycles; timing and power through the SRAMs rest on
-typical-only views; flat timing of four copies and ATPG were not run.
+Open, and written down in the run records and the design review: the
+1.2 GHz grade's gate-level runs (the bench's start-up race at 833 ps, in
+`signoff/pending`), so the grade is not signed off and its `--release` run
+was not made; the grade's `scan_en` tree has twice release 1.2's buffers,
+because the flow times `scan_en` at 833 ps in func mode where sign-off does
+not; no register tells release 1.1 from 1.2 or from the grade; during and
+just after a core reset the ring's status copies show counts from before
+it; in the mutant draws survive 2 (the hashing multiplier's clock-gate
+enable, argued to change no output), 4, 21, 28 and 92, while 110 (the
+candidate unit's `fire`) now fails the interleave test's replay check; the
+release run of release 1.1's configuration was not repeated with the
+release bars; the SRAM clock taps reach 14 to 43 ps of lead at SS in 1.1
+and 1.2 instead of the 60 ps aimed at; a stuck SRAM clock gate is not seen
+by scan; the bench's beat compare lets unknown bits through, which `make
+sram-read-check` covers beside it; the DRC deck runs on the windows that
+the sign-off draws; about 1,190 compare points of the RTL check rest on
+random cycles; timing and power through the SRAMs rest on typical-only
+views; flat timing of four copies and ATPG were not run.
 
 ## Targets
 
-Figures of release 1.2 come from run s15 (`make signoff RECORD=1` on a
-clean checkout of commit 03e598c), whose figures are in `runs/signoff.csv`
-under `pdcch-eco`, and from its `test=workload` bench run; those of release
-1.1 from run s11. The runs are recorded in runs/ (*Runs* and the release
-records).
+Figures of the 1.2 GHz grade come from run s18 (`make signoff RECORD=1` on
+a clean checkout of commit da180f1), whose figures are in
+`runs/signoff.csv` under `pdcch_1g2`; those of release 1.2 from run s15.
+Release 1.1's are release 1.2's but for the ECO's rows. The runs are
+recorded in runs/ (*Runs* and the release records).
 
-| target | limit | measured in 1.2 | 1.1 | state |
+| target | limit | 1.2 GHz grade | release 1.2 | state of the grade |
 |---|---|---|---|---|
+| core_clk period | 833 ps (grade), 941 ps (1.2) | 833 ps | 941 ps | as the limits |
 | equalize_cycles x eq_lanes, full CORESET | at most 3,600 | 873 x 4 = 3,492 | 3,492 | met (sign-off goal) |
 | CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | 1.0 | met (sign-off goal) |
 | die area, frozen outline | at most 40,676.5 um2 | 40,676.45 um2 | 40,676.45 | met (sign-off goal) |
-| setup at SS, all modes | slack >= 0 | +24.0 ps func, +4.78 ns shift | +24.0 ps | met (sign-off slack) |
-| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.8 ps at SS, +12.8 ps at FF, both modes | +29.8 / +12.8 ps | met |
-| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 25.4 ps (limit 47.05) | 25.4 ps | met (sign-off sdc, clocks) |
-| SLVT share | at most 32% of cells | 0.0% of 58,236 cells | 0.0% | met (`make check-routed`) |
+| outline, ports, pins, pin order | release 1.2's (grade) | unchanged against 1.2's routed DEF | | met (sign-off frozen) |
+| setup at SS, all modes | slack >= 0 | +8.1 ps func, +4.82 ns shift | +24.0 ps, +4.78 ns | met (sign-off slack) |
+| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +31.0 ps at SS, +12.7 ps at FF, both modes | +29.8 / +12.8 ps | met, 12.7 ps kept |
+| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 33.0 ps (limit 41.65) | 25.4 ps | met (sign-off sdc, clocks) |
+| SLVT share | at most 32% of cells | 13.3% of 58,228 cells, 60% of it in the equalizer | 0.0% | met (`make check-routed`, `make grade-cell-report`) |
 | CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | 4 | met (bench) |
-| crossbar nets, median routed length | within 1.3 x Manhattan (Steiner for multi-pin nets) | 0.99 over 7,656 nets, 90th percentile 1.02 | 0.99 | met (`make check-crossbar-routes`) |
-| static IR drop | at most 2% per rail | 0.63% VDD, 0.58% VSS (estimate: SRAM power) | 0.63% / 0.58% | met (sign-off ir) |
+| crossbar nets, median routed length | within 1.3 x Manhattan | 0.99 over 7,220 nets, 90th percentile 1.02 | 0.99 | met (`make check-crossbar-routes`) |
+| static IR drop | at most 2% per rail | 0.69% on the worse rail (estimate: SRAM power) | 0.63% / 0.58% | met (sign-off ir) |
 | DRC and LVS | none beyond a stock block's | 0 judged DRC markers, LVS clean | clean | met (sign-off drc, lvs) |
-| power on the workload, TT | at most 32.0 mW from release 1.1 | 23.3 mW (estimate: SRAM views) | 23.3 mW | met (sign-off power) |
-| cell area | not above 1.0's 9,298 um2 | 8,930 um2 | 8,930 um2 | met (sign-off figure) |
-| ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (6 spares used, 14 nets rerouted) | | met (sign-off goals, frozen) |
-| ECO: base layers, pins, outline, clock tree, V4 to M9 | unchanged against 1.1 | unchanged; changed masks V1 to V3 and M2 to M4 | | met (sign-off frozen) |
-| status counters | FRAMES_DROPPED and AL_SKIPPED hold at 255 | `test=saturate` passes on RTL, synthesis and routed netlist; fails on 1.1 | wrap | met (bench, gatesim, fault) |
+| power on the workload, TT | 29.0 mW (grade), 32.0 mW (1.2) | 24.7 mW (estimate: SRAM views) | 23.3 mW | met (sign-off power) |
+| leakage of the cells, TT and SS | listed | 0.142 and 1.074 mW (0.064 and 0.624 in 1.2) | | `make grade-leakage` |
+| cell area | 9,380 um2 (grade), 9,298 um2 (1.2) | 8,941 um2 | 8,930 um2 | met (sign-off figure) |
+| gate-level runs of the bench | pass from every start state | 24 of 96 runs pass; the other 72 fail only on the bench's start-up race at 833 ps | pass | open (`signoff/pending`) |
+| ECO of 1.2: cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 | |
+| status counters | FRAMES_DROPPED and AL_SKIPPED hold at 255 | as 1.2 (bench on RTL) | `test=saturate` passes on RTL, synthesis and routed netlist | met (bench, fault) |
 | utilization | 46% at the start | 51.7% routed in the frozen outline | 51.7% | outline as frozen |
-| cells | about 52,000 (ceiling 104,000) | 48,464 synthesized (patched RTL), 58,236 placed | 48,359 / 58,236 | within the ceiling |
-| mutants | 85% caught, 70% in control | 86.7% (26 of 30), control 90% | 90% / 90% | met (sign-off mutants) |
+| cells | about 52,000 (ceiling 104,000) | 48,639 synthesized, 58,228 placed | 48,464 / 58,236 | within the ceiling |
+| mutants | 85% caught, 70% in control | 86.7% (26 of 30), control 90% | 86.7%, 90% | met (sign-off mutants) |
 
 ## Building and testing
 
@@ -121,20 +156,24 @@ scan stitching with its constraint, floorplan and equivalence checks, the
 planted faults of the project's own checks and of the spare mapping, and
 the sign-off's early check of the placed layout.
 
-`make signoff` rebuilds release 1.1's layout to GDS and then release 1.2's
-ECO on it (the patched copy, its synthesis, the spare mapping, the routed
-change, GDS and views), runs the whole sign-off of each, one after the
-other, and the project's own checks on the ECO's layout beside them
+`make signoff` rebuilds release 1.1's layout to GDS, release 1.2's ECO on
+it (the patched copy, its synthesis, the spare mapping, the routed change,
+GDS and views) and the 1.2 GHz grade (its copy, synthesis, layout, GDS and
+views), runs the whole sign-off of each, one after the other, and the
+project's own checks on the ECO's and the grade's layouts beside them
 (`check-routed`, `check-crossbar-routes`, `check-abstract`, `scan-sim`,
 `scan-capture-sim`, `reset-sim`, `hash-check`, `sram-read-check`), and
-gathers release 1.2's hand-off folder in `build/eco/status_saturate/handoff`;
-it passes only on SIGNOFF PASS from both configurations with every own
-check passing. `make eco-views` builds release 1.2's GDS, LEF, Liberty at
-SS, TT and FF for the func and the shift mode, SDC of both modes, netlist
-and SPEF. `make views` and `make handoff` do the same for release 1.1, and
-`make clock-report`, `make worst-paths`, `make cell-report` and
-`make power-split` write their reports of release 1.1's layout. `make help`
-lists the other targets.
+gathers both hand-off folders (`build/eco/status_saturate/handoff`,
+`build/grade_1g2/handoff`); it passes only on SIGNOFF PASS from all three
+configurations with every own check passing. `make grade-signoff` does the
+grade alone, and the grade's flow targets are those of the block with a
+`grade-` prefix (`make grade-route`, `make grade-cell-report` and so on).
+`make eco-views` builds release 1.2's GDS, LEF, Liberty at SS, TT and FF
+for the func and the shift mode, SDC of both modes, netlist and SPEF, and
+`make grade-all-views` the same for the grade. `make views` and `make
+handoff` do the same for release 1.1, and `make clock-report`, `make
+worst-paths`, `make cell-report` and `make power-split` write their
+reports of release 1.1's layout. `make help` lists the other targets.
 
 The project needs the machine's sign-off command `signoff`, which is the
 project's sign-off and is configured in `signoff/`, and the synthesis,
@@ -149,11 +188,12 @@ OpenROAD flow scripts.
 | `rtl/` | the RTL, one module per file, and `files.f` |
 | `model/` | the bit-exact reference model and its check |
 | `tb/` | the top-level testbench, the hashing and SRAM read data checks, the reset, scan shift and scan capture simulations, the SRAM models |
-| `constraints/` | the SDC for the `func` and `shift` modes |
+| `constraints/` | the SDC for the `func` and `shift` modes, and the grade's `func` SDC at 833 ps |
 | `flow/`, `scripts/` | the layout stages, the hand-off views, the reports and the layout checks |
 | `tests/cases/` | inputs written for the project's own checks and the sign-off's planted faults |
 | `tools/` | everything that names the tools |
-| `signoff/` | the sign-off configurations of releases 1.1 (`pdcch.toml`) and 1.2 (`pdcch_eco.toml`) and the locked limits |
+| `signoff/` | the sign-off configurations of releases 1.1 (`pdcch.toml`), 1.2 (`pdcch_eco.toml`) and the 1.2 GHz grade (`pdcch_1g2.toml`), the locked limits and the pending list |
 | `eco/` | release 1.2's ECO: its RTL and bench patches, spare mapping, layout script and make rules |
+| `grade/` | the 1.2 GHz grade's settings and make rules |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and their records |
