@@ -5,16 +5,19 @@ GRADE_DIR := $(BUILD)/grade_$(GRADE)
 GRADE_TREE := $(GRADE_DIR)/tree
 GRADE_CONFIG := signoff/pdcch_1g2.toml
 GRADE_PERIOD_NS := 0.833
-GRADE_SETTINGS := $(GRADE_SOURCE)/settings.tcl $(GRADE_SOURCE)/route_settings.tcl
-GRADE_FLOW_LINKS := $(filter-out flow/settings.tcl flow/route_settings.tcl,$(wildcard flow/*.tcl))
+GRADE_SETTINGS := $(GRADE_SOURCE)/settings.tcl $(GRADE_SOURCE)/route_settings.tcl \
+  $(GRADE_SOURCE)/load.tcl $(GRADE_SOURCE)/route_load.tcl
+GRADE_FLOW_JOINED := flow/settings.tcl flow/route_settings.tcl flow/load.tcl flow/route_load.tcl
+GRADE_FLOW_LINKS := $(filter-out $(GRADE_FLOW_JOINED),$(wildcard flow/*.tcl))
 GRADE_GDS_LIBS := $(GDS_LIBS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # THE GRADE'S COPY
 # The grade builds release 1.2's function, so it starts from the ECO's patched
 # copy of the RTL, bench and model. The flow runs inside the copy with its own
-# build folder. Its scripts are links to the flow's, and its settings are the
-# flow's followed by the grade's, so every stage sees the grade's period and Vt
-# plan and the 1.0625 GHz settings stay as they are.
+# build folder. Its scripts are links to the flow's. Its settings, and the two
+# files of procedures that every stage loads, are the flow's followed by the
+# grade's, so every stage sees the grade's period, Vt plan, scan enable timing
+# and hold repair, and the 1.0625 GHz flow stays as it is.
 $(FLOW_STAMPS)/grade_tree.sum: $(FLOW_STAMPS)/eco_tree.sum $(GRADE_SOURCE)/grade.mk FORCE
 	$(call content_stamp,)
 
@@ -43,11 +46,13 @@ $(GRADE_DIR)/pins.tcl: $(ECO_ROUTE)/10_final.odb flow/pin_table.tcl
 	grep "^pin table: " $(GRADE_DIR)/pins.log
 
 $(GRADE_TREE)/flow/settings.tcl: $(GRADE_DIR)/design.json $(GRADE_SETTINGS) $(GRADE_DIR)/pins.tcl \
-    flow/settings.tcl flow/route_settings.tcl $(GRADE_FLOW_LINKS)
+    $(GRADE_FLOW_JOINED) $(GRADE_FLOW_LINKS)
 	rm -rf $(GRADE_TREE)/flow
 	mkdir -p $(GRADE_TREE)/flow
 	for file in $(GRADE_FLOW_LINKS); do ln -sfn $(CURDIR)/$$file $(GRADE_TREE)/$$file; done
 	cat flow/route_settings.tcl $(GRADE_SOURCE)/route_settings.tcl > $(GRADE_TREE)/flow/route_settings.tcl
+	cat flow/load.tcl $(GRADE_SOURCE)/load.tcl > $(GRADE_TREE)/flow/load.tcl
+	cat flow/route_load.tcl $(GRADE_SOURCE)/route_load.tcl > $(GRADE_TREE)/flow/route_load.tcl
 	cat flow/settings.tcl $(GRADE_SOURCE)/settings.tcl $(GRADE_DIR)/pins.tcl > $@
 
 .PHONY: grade-flow-tree

@@ -16,3 +16,8 @@ lappend route(fillers) FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 # The grade's first sign-off read 2.7 ps less hold than the flow at an SRAM data
 # pin at FF (9.4 against 12.1 ps), so the ECO aims further past the 10 ps kept.
 set eco(hold_margin) 15.0
+
+# HOLD ON THE SHORT BRANCH
+set grade(branch_setup) 40.0             ;# ps at SS; ends under it keep no delay cell in front
+set grade(branch_reserve) 20.0           ;# ps of setup slack left on the branch beyond the delay
+set grade(branch_cells) 4                ;# delay cells at most for one end

@@ -20,3 +20,8 @@ proc slvt_libs {corner} {
     $folder/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib
 }
 lappend slow_libs {*}[slvt_libs SS]
+
+# CLOCK GATES
+# Clock gates stay out of the Vt swap with the tree's buffers, so that every
+# cell of the tree has one Vt and its delay moves alike from corner to corner.
+lappend dont_use ICG*_ASAP7_75t_SL
