@@ -395,3 +395,25 @@ parasitics.
      - 0
      - grade cell area 8,940.7, power 24.66 mW, SLVT 13.3%
      - *Release 2.0: the 1.2 GHz grade*
+   * - f4, as f3 with ``scan_en`` held low in func mode, clock gates kept LVT and delay cells moved off setup-critical ends
+     - commit da180f1 (ECO's patched RTL), grade code 79c16db
+     - routed, filled, views; sign-off slack, electrical, clocks, power, placement and frozen passed
+     - 48,650
+     - +9.8 (sign-off, extracted; worst ``core_clk`` path +44.6)
+     - 0
+     - +29.9 at SS, +12.7 at FF
+     - 0
+     - 0
+     - 20,074 (51.7%), SLVT 15.3% of 57,984 cells
+     - *Release 2.0: the grade's clean-up in run f4*
+   * - s19, make grade-signoff RECORD=1 (the grade alone, layout f4)
+     - commit 8e74ee8
+     - SIGNOFF OPEN pdcch_1g2 (29 passed, gatesim open: 60 of 96 runs fail on the bench's start-up race); every own check passed
+     - 48,650
+     - +9.8 (sign-off)
+     - 0
+     - +29.9 at SS, +12.7 at FF
+     - 0
+     - 0
+     - cell area 8,934.9, power 24.63 mW, SLVT 15.3%
+     - *Release 2.0: the grade's clean-up in run f4*

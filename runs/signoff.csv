@@ -54,17 +54,17 @@ pdcch_1g2,bench_ingest_wait_cycles,1339
 pdcch_1g2,bench_overlap_beats,625
 pdcch_1g2,bench_overlap_cycles,673
 pdcch_1g2,cce_cycles_per_beat,1
-pdcch_1g2,cell_area_um2,8940.69
+pdcch_1g2,cell_area_um2,8934.9
 pdcch_1g2,core_area_um2,38855.7
 pdcch_1g2,coreset_lane_cycles,3492
 pdcch_1g2,die_area_um2,40676.5
-pdcch_1g2,excepted_endpoints,2161
+pdcch_1g2,excepted_endpoints,2157
 pdcch_1g2,exceptions,14
-pdcch_1g2,hold_slack_ns,0.012724
+pdcch_1g2,hold_slack_ns,0.012713
 pdcch_1g2,max_delays_ns,0.833
 pdcch_1g2,period_ns,0.833
-pdcch_1g2,power_mw,24.6584
-pdcch_1g2,setup_slack_ns,0.008084
-pdcch_1g2,synth_cells,48639
-pdcch_1g2,timed_endpoints,48547
-pdcch_1g2,wire_length_um,472199
+pdcch_1g2,power_mw,24.6327
+pdcch_1g2,setup_slack_ns,0.009845
+pdcch_1g2,synth_cells,48650
+pdcch_1g2,timed_endpoints,48545
+pdcch_1g2,wire_length_um,472356
