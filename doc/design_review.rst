@@ -426,6 +426,10 @@ the first flop of its chain) and the port budgets (RE inputs +50.1 ps,
 differs from release 1.2's only in the period and the three bounds, and
 every exception keeps its reason.
 
+Rows G3 to G6 were found after that review, in the grade's own figures,
+and were fixed or explained in run f4 (record *Release 2.0: the grade's
+clean-up in run f4*).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 30 20
@@ -456,9 +460,66 @@ every exception keeps its reason.
        its start state. At 941 ps the bench arms at 3.294 ns, after that
        edge. The sign-off's final-netlist bench fails at 0.833 ns and
        passes at 0.941 ns from the same start.
-     - None in the grade. The interface lets ``ring_out_valid`` fall at
-       the first or second ``ring_clk`` edge of the reset, the grade keeps
-       release 1.2's function, and the bench is locked. The item stands
-       in the pending list until the bench arms after the first
-       ``ring_clk`` edge.
-     - the sign-off's gatesim of ``pdcch_1g2``, open
+     - None in the grade, which keeps release 1.2's function. The
+       interface lets ``ring_out_valid`` fall at the first or second
+       ``ring_clk`` edge of the reset. The change to the locked bench is
+       ``tb/changes/ring_checks_after_ring_reset.patch``: the ring checks
+       start at the third ``ring_clk`` edge of the ring reset, counted on
+       ``ring_clk``, so they hold at any core period. The item stands in
+       the pending list until the lock holds that change.
+     - the sign-off's gatesim of ``pdcch_1g2``, open; on a patched copy
+       (not sign-off) the grade's 96 gate-level runs pass at 833 ps, the
+       unchanged bench fails 60 of them, and two planted ring faults are
+       caught (record *Bench: ring checks armed by the ring reset*)
+   * - G3
+     - minor
+     - The flow left ``scan_en`` free in func mode, so at 833 ps it timed
+       the pin's 380 ps budget into about 11,000 scan-enable pins, and
+       timing-driven global placement built a tree of 1,524 buffers
+       (1,574 routed, release 1.2 has 787). Sign-off holds ``scan_en`` by
+       case analysis in both modes.
+     - The grade's copy of the flow holds ``scan_en`` low in func mode and
+       times it free in shift-mode scenes at 10 ns once the tree stands, so
+       its hold into the scan-enable pins is still repaired.
+     - run f4: 411 buffers routed (``make grade-cell-report``)
+   * - G4
+     - minor
+     - Synthesis sized 37 clock gates as SLVT and repair swapped more, so
+       f3 had 70 SLVT clock gates among LVT tree buffers, and the tree's
+       delay did not move alike over the corners (0.7 ps of skew at FF in
+       the review's measurement).
+     - The grade bars SLVT clock gates in synthesis and in every repair. No
+       clock gate of the grade needs SLVT, as the output register's gate
+       enable (``cce_ready``) meets 833 ps with an LVT gate.
+     - run f4: no SLVT clock gate; s19's port register skew
+   * - G5
+     - minor
+     - f3's worst setup path (+8.1 ps at SS, into
+       ``u_equalizer.weighted[0][35]``) ended in two delay cells (58 ps at
+       SS). Only the path from ``product_high[0][27]`` into the end's last
+       gate (one XNOR) asked for them, and the next four ``core_clk`` ends
+       were alike.
+     - Before each hold repair, an end under 40 ps of setup slack gives up
+       the delay cells in front of it, and its delay goes on the pin nearest
+       the end on its worst hold path that keeps the end's setup slack. On
+       f3's ECO database that end went from +4.0 to +60.8 ps of setup in
+       the flow's timing, with 15.9 ps of hold at FF.
+     - s19: the five worst ``core_clk`` paths end in no delay cell
+   * - G6
+     - minor
+     - The flow read 2.7 ps more hold than sign-off at FF at
+       ``u_re_buf_1.u_macro/wd_in[102]`` (12.1 against 9.4 ps), where
+       release 1.2 showed about 1 ps. Sign-off extracts the layout once
+       for every corner, with 8% less total capacitance but 58% more
+       coupling than the flow's extraction, puts each straight wire's
+       coupling at its far node, and its timer loads the SRAM clock gate
+       with the whole 25 fF pin. The SRAM's capture clock comes later:
+       1.9 ps from the extraction and 0.9 ps from the timer at that end.
+       In release 1.2 the gap was larger at most SRAM pins (3.2 ps mean)
+       but hidden by hold cells that left those pins 2.4 ps above the
+       flow's worst slack.
+     - None needed. The grade's hold ECO margin of 15 ps covers it. A
+       flow that wants sign-off's figure would time its hold ECO on an
+       extraction made the sign-off's way and keep about 1 ps more at
+       gated SRAM clock pins.
+     - analysis of f3's sign-off database; s19's hold at FF
