@@ -599,19 +599,26 @@ in func mode beyond the faster clock, and shift mode is the same.
      - its own synthesis, placement, tree and routes
    * - cells with SLVT
      - none
-     - 13.3% (7,766 of 58,228), 60% of them in the equalizer
+     - 15.3% (8,878 of 57,984), 68% of them in the equalizer; all
+       clock gates LVT
    * - hold kept at SS and FF, both modes
      - 12.8 ps at FF, 29.8 ps at SS
-     - 12.7 ps at FF, 31.0 ps at SS
+     - 12.7 ps at FF, 29.9 ps at SS
    * - power on the workload at TT
      - 23.3 mW
-     - 24.7 mW (run s18)
+     - 24.6 mW (run s19)
    * - leakage of the cells at TT and SS
      - 0.064 and 0.624 mW
-     - 0.142 and 1.074 mW
+     - 0.144 and 1.083 mW
    * - timing models
      - Liberty of both modes at SS, TT and FF
      - the same, from the grade's layout
+   * - ``core_clk`` port register skew at SS and FF
+     - 25.4 ps at SS
+     - 22.5 and 12.6 ps
+   * - ``scan_en`` buffer tree
+     - 787 buffers
+     - 411 buffers
 
 A chip must take the timing models, netlist, SPEF and GDS of the grade that
 it places. The two grades' netlists and layouts differ in every cell, so an

@@ -1108,8 +1108,8 @@ Budget
 Release 1.2 at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~
 
-We timed release 1.2's routed layout with the grade's constraints and
-release 1.2's sign-off parasitics at SS (``make grade-before``). It misses
+Release 1.2's routed layout, timed with the grade's constraints and
+release 1.2's sign-off parasitics at SS (``make grade-before``), misses
 by 84.4 ps, with 682 ends failing and a TNS of -20.6 ns.
 
 .. list-table::
@@ -1156,9 +1156,9 @@ Plan
 ~~~~
 
 The 84 ps are a seventh of a stage, spread over three arithmetic units, so
-we first tried the Vt plan with synthesis aimed at the new period, and kept
+the Vt plan below, with synthesis aimed at the new period, came first, and
 an RTL change (moving one adder level of the hashing reduction across a
-register) for the case that this failed.
+register) was kept for the case that it failed.
 
 - Synthesis is run at 833 ps with the SLVT twins of the LVT cells offered
   beside them. It prices an SLVT cell as 4% larger than its LVT twin, so it
@@ -1179,11 +1179,27 @@ As built
 ~~~~~~~~
 
 The plan met the period at its first attempt, and no RTL change was made.
-Synthesis at 833 ps kept release 1.2's structure (48,647 cells against
-48,472, area within 0.2%) and put 10.1% of the cells on SLVT. The repairs
-after placement took the share of the routed layout to 13.3% (7,766 of 58,228 cells, fill and taps not counted), against the limit of 32%.
-By unit, counting each unnamed cell with the unit whose registers most of
-its outputs reach (``make grade-cell-report``):
+Synthesis at 833 ps kept release 1.2's structure (48,650 cells against
+48,464, area within 0.2%) and put about a tenth of the cells on SLVT. The
+layout of run f4 (grade code of commit 79c16db) differs from the first
+layouts in three points that the plan left open:
+
+- ``scan_en`` is held low in func mode, as sign-off holds it, and is timed
+  free only in the shift-mode scenes at 10 ns once the clock tree stands.
+  Timing it at 833 ps into every scan-enable pin had built 1,574 buffers;
+  f4 has 411 (release 1.2: 787).
+- The clock gates stay LVT: SLVT clock gates are barred in synthesis and
+  in every repair, and none is needed, since ``cce_ready`` reaches the
+  output register's gate with 97.7 ps to spare at SS.
+- Before each hold repair, an end with under 40 ps of setup slack gives up
+  the delay cells right in front of it, and the delay goes on the short
+  branch that asks for it, where the setup slack allows. The worst
+  ``core_clk`` register paths then end in no delay cell.
+
+The repairs after placement took the SLVT share of the routed layout to
+15.3% (8,878 of 57,984 cells, fill and taps not counted), against the limit
+of 32%. By unit (``make grade-cell-report``, run s19's build), with each
+cell counted in the module that holds it:
 
 .. list-table::
    :header-rows: 1
@@ -1194,92 +1210,85 @@ its outputs reach (``make grade-cell-report``):
      - share of the unit
      - share of all SLVT
    * - equalizer
-     - 20,738
-     - 4,670
-     - 22.5%
-     - 60.1%
+     - 20,236
+     - 6,010
+     - 29.7%
+     - 67.7%
    * - estimator and pilot generator
-     - 7,104
-     - 935
-     - 13.2%
-     - 12.0%
+     - 7,073
+     - 1,411
+     - 19.9%
+     - 15.9%
    * - candidate unit
-     - 7,876
-     - 829
+     - 7,788
+     - 818
      - 10.5%
-     - 10.7%
-   * - crossbar
-     - 7,238
-     - 570
-     - 7.9%
-     - 7.3%
+     - 9.2%
    * - ingest
-     - 3,837
-     - 430
+     - 3,691
+     - 412
      - 11.2%
-     - 5.5%
+     - 4.6%
    * - ring, configuration and status
-     - 8,340
-     - 309
-     - 3.7%
-     - 4.0%
-   * - SRAM wrappers
-     - 997
-     - 17
-     - 1.7%
-     - 0.2%
+     - 8,171
+     - 112
+     - 1.4%
+     - 1.3%
+   * - crossbar
+     - 7,928
+     - 78
+     - 1.0%
+     - 0.9%
    * - port buffers
-     - 1,794
-     - 6
+     - 1,586
+     - 24
+     - 1.5%
      - 0.3%
+   * - SRAM wrappers
+     - 1,210
+     - 13
+     - 1.1%
      - 0.1%
-   * - spare cells and their ties
-     - 304
+   * - top level (spare cells and ties)
+     - 301
      - 0
      - 0%
      - 0%
    * - all
-     - 58,228
-     - 7,766
-     - 13.3%
+     - 57,984
+     - 8,878
+     - 15.3%
      - 100%
 
 The equalizer's partial-product and scaling stages hold most of it, then
-the estimator, the hashing reduction and the crossbar's output path. Flops
-and clock buffers stayed LVT except where a repair swapped a flop on a
-critical path, and 70 clock gates, the output register's among them, were
-swapped to SLVT.
+the estimator's rounding and the hashing reduction. Flops and clock
+buffers stayed LVT except where a repair swapped a flop on a critical path,
+and all 125 clock gates are LVT.
 
-SLVT costs leakage. The standard cells leak 0.142 mW at TT (0.085 mW of it in
-SLVT) and 1.074 mW at SS (0.520 mW in SLVT), against 0.064 and 0.624 mW in
-release 1.2 (``make
-grade-leakage``; the SRAMs add 1.031 mW from their typical view). At TT
-that is a small part of the workload's power, 24.7 mW (run s18) against the
-limit of 29.0 mW.
+SLVT costs leakage. The standard cells leak 0.144 mW at TT (0.087 mW of it
+in SLVT) and 1.083 mW at SS (0.531 mW in SLVT), against 0.064 and
+0.624 mW in release 1.2 (``make grade-leakage``; the SRAMs add 1.031 mW
+from their typical view). At TT that is a small part of the workload's
+power, 24.6 mW (run s19) against the limit of 29.0 mW.
 
-SLVT also shortens short paths at FF. The least hold slack on paths
-through SLVT cells is 13.6 ps at FF in both modes, and the least over all
-ends is at an SRAM data input whose cells are all LVT. The grade's hold ECO
-aims at 15 ps instead of 12, because the grade's first sign-off read
-2.7 ps less there than the flow's extraction.
+SLVT also shortens short paths at FF. The grade's hold ECO aims at 15 ps
+instead of 12, because sign-off reads up to 2.7 ps less hold than the
+flow's extraction at the SRAM data inputs (*Design review*, G6).
+The least hold slack at sign-off, 12.7 ps at FF in both modes, is at an
+SRAM data input of ``u_re_buf_1``.
 
-The other paths fit as planned:
+The other paths fit as planned (sign-off at SS, run s19):
 
-- ``cce_ready`` into the output register's clock gate keeps 37.5 ps
-  at SS, since the gate and its three gates took SLVT and the gate a
-  smaller setup (ICGx8DC, 72.8 ps).
-- The RE inputs keep 26.1 ps inside the 453 ps that the 380 ps budget
-  leaves (``re_tuser`` into ingest's frame context), and the CCE outputs,
-  registered at the edge, keep 119.2 ps (``cce_valid`` through the reset
-  gate).
-- The SRAMs keep over 200 ps of setup on their inputs and over 450 ps on
-  their read data, and their gates' enables over 200 ps.
+- The worst ``core_clk`` register paths keep 44.6 to 52.1 ps, in the
+  equalizer's partial products and the hashing step.
+- ``cce_ready`` into the output register's clock gate keeps 97.7 ps.
+- The RE inputs keep 61.1 ps inside the 453 ps that the 380 ps budget
+  leaves (``re_tvalid`` into ingest's ready register), and the CCE
+  outputs, registered at the edge, keep 155.0 ps (``cce_valid`` through
+  the reset gate).
+- The SRAMs keep over 230 ps of setup on their inputs and over 500 ps on
+  their read data, and their gates' enables over 220 ps.
 - The scan inputs reach the first flop of their chains within the 833 ps
-  crossing bound with 17.0 ps to spare.
-
-The ``scan_en`` tree has 1,574 buffers against release 1.2's 787, because
-the flow leaves ``scan_en`` free and times it from its pin into every flop
-at 833 ps, although sign-off holds it by case analysis in func mode and
-times it at 10 ns in shift mode. A flow-only exception for that setup
-would save most of them (about 70 um2); it was not made, since it would
-change the flow files that release 1.1 rebuilds from.
+  crossing bound with 9.8 ps to spare. These are the block's worst setup
+  paths: each is a single path from its pin, and its delay cells hold
+  that pin in shift mode.
