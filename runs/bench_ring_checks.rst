@@ -43,7 +43,7 @@ The bench is locked, so the change is a patch for the lock,
   armed before the ring reset release`` if the checks are still unarmed
   when it releases the reset, so they cannot be skipped without a trace.
 
-We chose the third edge because the monitor reads ``ring_out_valid`` as it
+The third edge was chosen because the monitor reads ``ring_out_valid`` as it
 stood before each edge. A block that clears the register at the second
 edge, as the interface allows, still shows its start value at the second
 edge, and only from the third edge on does every conforming block show the
@@ -132,10 +132,21 @@ all ones).
      - 100 s
 
 The grade's bench on RTL at 0.833 ns is the same bench that ``pdcch_1g2``
-runs, on release 1.2's RTL. Times are wall times of the whole partial run,
+runs, on release 1.2's RTL.
+
+The grade's gate-level runs in the table read the netlists that stood in
+the grade's build at the time, before its layout f4 was final. They were
+run again on the netlists of run s19's build, which is the f4 layout
+(*Release 2.0: the grade's clean-up in run f4*), in the same kind of run
+with ``-j 6``: all 96 runs pass, every test from all four starts on both
+netlists, in 463 s.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 463 s Times are wall times of the whole partial run,
 Verilator's build included.
 
-The grade's changed bench also ran on its RTL in the team's simulator
+The grade's changed bench also ran on its RTL in the four-state simulator
 (four states, three runs at a time with two threads each): its twelve runs
 pass at 0.833, 0.700 and 1.250 ns, in about 10 s for each period. From a
 random two-state start of the block (starts 1, 2 and 3, at 0.833 ns) its
@@ -149,9 +160,14 @@ The unchanged bench on the grade at 833 ps, in the same kind of run
 line above: every run from the all-ones start and from one random start on
 each netlist, and from a second random start on the final netlist. The
 other 36 pass. Run s18's logs show the same line in 72 of 96. Which random
-starts give a 1 in the register changes between builds.
+starts give a 1 in the register changes between builds. On the f4
+netlists of run s19's build the unchanged bench fails 60 of 96 runs again,
+both in a partial run of this kind (``-j 4``, 697 s) and in s19's own
+``gatesim``: every test from random start 1 and the all-ones start on the
+synthesized netlist, and from random starts 1 and 2 and the all-ones start
+on the final netlist.
 
-The failure also shows on RTL. In the team's simulator, from random
+The failure also shows on RTL. In the four-state simulator, from random
 two-state start 1 of the block at 0.833 ns, the unchanged bench fails all
 twelve runs with the same line at core cycle 4, and it passes from starts 2
 and 3. The changed bench passes from all three starts.
@@ -214,7 +230,7 @@ Not run or not checked
 
 - No sign-off was run. The grade's whole sign-off, coverage and mutants of
   the changed bench, and the sign-off's own faults with it were not run.
-- In the team's simulator, only the grade's bench ran, and only on RTL.
+- In the four-state simulator, only the grade's bench ran, and only on RTL.
 - Gate-level runs at periods other than the configurations' own were not
   run.
 - A ring node whose valid register has no reset is caught only by the
@@ -223,7 +239,7 @@ Not run or not checked
 - The ring checks still hold the block to a fall at the first ``ring_clk``
   edge of a mid-run ring reset, stricter than the interface's first or
   second edge. The block meets it because its reset synchronizer asserts
-  with the pin. We left that as it is.
+  with the pin. It was left as it is.
 - From random two-state start 4, in the ring reset run at 0.833 ns, the
   estimator's schedule assertion at line 678 of ``rtl/pdcch_estimator.sv``
   (``assert (scale_valid)``) fails at 417 ps, the first ``core_clk`` edge,
