@@ -27,27 +27,38 @@ the red band on the east edge.
 | 1.0 | 1.0625 GHz | f6491c4 | first signed-off block: outline frozen, 10 ps of hold kept for flat timing, spare cells, abstract and hand-off views | s8 (`make signoff RECORD=1`), s9 (`signoff run --release`) |
 | 1.1 | 1.0625 GHz | a5b864f | SRAM clocks gated by their access; hold cells at their cause (delay cells, scan chains in clock-leaf order, no shift-mode hold between the clocks on D pins, late clock gates' buffers bypassed); checks for the scan capture protocol and for SRAM read timing | s11 (`make signoff RECORD=1`), s12 (`signoff run --release`) |
 | 1.2 | 1.0625 GHz | 03e598c | metal-only ECO on 1.1's layout: FRAMES_DROPPED and AL_SKIPPED hold at 255 (six spare cells, 14 nets rerouted on M2 to M4, V4 to M9 and the base layers unchanged); timing models of shift mode | s15 (`make signoff RECORD=1`), s16 (`signoff run --release` of the ECO) |
-| 2.0 | 1.2 GHz (`pdcch_1g2`) | da180f1 | release 1.2's function laid out again for `core_clk` at 833 ps in release 1.2's outline and pins: synthesis aimed at 833 ps with SLVT offered, SLVT by repair on failing paths (13.3% of cells), hold ECO at 15 ps; not signed off, gate-level runs open on the bench's start-up race at 833 ps | s18 (`make signoff RECORD=1`) |
+| 2.0 | 1.2 GHz (`pdcch_1g2`) | 79c16db | release 1.2's function laid out again for `core_clk` at 833 ps in release 1.2's outline and pins: synthesis aimed at 833 ps with SLVT offered, SLVT by repair on failing paths (15.3% of cells), hold ECO at 15 ps; in run f4 `scan_en` held low in func mode, clock gates kept LVT, delay cells moved off setup-critical ends; not signed off, gate-level runs open on the bench's start-up race at 833 ps, whose change to the locked bench is committed (02ad7d9) | s19 (`make grade-signoff RECORD=1`), s18 (`make signoff RECORD=1`, layout f3) |
 
 Release 2.0 is the 1.2 GHz grade (`pdcch_1g2`), built from commit
-da180f1 in a copy of its own (`build/grade_1g2`) from release 1.2's
-patched RTL, with the flow's scripts and the grade's settings in
-`grade/1g2/` (*PDCCH block specification*, Speed grade at 1.2 GHz; record
-*Release 2.0: the 1.2 GHz grade*). Release 1.2's layout missed 833 ps by
+79c16db in a copy of its own (`build/grade_1g2`) from release 1.2's
+patched RTL, with the flow's scripts and the grade's settings and
+procedures in `grade/1g2/` (*PDCCH block specification*, Speed grade at
+1.2 GHz; records *Release 2.0: the 1.2 GHz grade* and *Release 2.0: the
+grade's clean-up in run f4*). Release 1.2's layout missed 833 ps by
 84.4 ps in the hashing reduction, the equalizer's first multiply stage and
 the estimator's rounding. Synthesis aimed at 833 ps with the SLVT twins
-offered, and SLVT swaps in repair, met it at the first attempt with no RTL
-change: +8.1 ps of setup at SS and +12.7 ps of hold at FF at sign-off,
-13.3% SLVT, cell area 8,941 um2 and 24.7 mW on the workload at TT (limits 9,380 um2 and 29.0 mW). The
-outline, port names, pin shapes and pin order are release 1.2's (the
-sign-off's frozen check against its routed DEF), and `make check-abstract`
-reaches all 978 signal pins of the grade's abstract. The grade is **not
-signed off**: its gate-level runs fail at the bench's start, because at
-833 ps the locked bench judges `ring_out_valid` before the ring reset's
-first `ring_clk` edge, where the interface lets it fall at the first or
-second edge. The item stands in `signoff/pending`, and every other check
-passed in run s18 (`make signoff RECORD=1` on a clean checkout), which also
-rebuilt releases 1.1 and 1.2 to the byte and signed them off again.
+offered, and SLVT swaps in repair, met it with no RTL change. The layout
+of run f4 holds `scan_en` low in func mode as sign-off does (411 buffers
+in its tree, against 1,574 in f3), keeps every clock gate LVT, and moves
+hold delay off the ends of setup-critical paths. Run s19 (`make
+grade-signoff RECORD=1` at commit 8e74ee8) read +9.8 ps of setup at SS
+(the worst `core_clk` path +44.6 ps), +12.7 ps of hold at FF, 15.3% SLVT,
+cell area 8,935 um2 and 24.6 mW on the workload at TT (limits 9,380 um2
+and 29.0 mW). The outline, port names, pin shapes and pin order are
+release 1.2's (the sign-off's frozen check against its routed DEF), and
+`make check-abstract` reaches all 978 signal pins of the grade's abstract.
+The grade is **not signed off**: its gate-level runs fail at the bench's
+start, because at 833 ps the locked bench judges `ring_out_valid` before
+the ring reset's first `ring_clk` edge, where the interface lets it fall
+at the first or second edge. The change that arms the bench's ring checks
+at the third `ring_clk` edge of the ring reset is committed as
+`tb/changes/ring_checks_after_ring_reset.patch` (commit 02ad7d9) for the
+lock to adopt; on a patched copy, outside the sign-off, all 96 gate-level
+runs of the grade pass (record *Bench: ring checks armed by the ring
+reset*). Until then the item stands in `signoff/pending`, and every other
+check passed in run s19. Run s18 (`make signoff RECORD=1` on a clean
+checkout, with the f3 layout) rebuilt releases 1.1 and 1.2 to the byte and
+signed them off again.
 
 Release 1.2 is built from commit 03e598c. It is release 1.1's routed layout
 with one change made in spare cells and metal alone: the error counts
@@ -83,9 +94,13 @@ buildable from its commit. `make handoff` gathers the views for chip
 integration (*Integration of the PDCCH block*).
 
 Closed: every target below for releases 1.1 and 1.2, and for the 1.2 GHz
-grade every target but its gate-level runs: 833 ps met at SS with 13.3%
+grade every target but its gate-level runs: 833 ps met at SS with 15.3%
 SLVT and no RTL change, 10 ps of hold kept at FF, release 1.2's outline and
-pins, power and area within the grade's limits; the bench now catches a
+pins, power and area within the grade's limits; in the grade's run f4,
+`scan_en` timed as sign-off times it, no SLVT clock gate, no delay cell at
+the end of the worst `core_clk` paths, and the SRAM hold gap between the
+flow's extraction and sign-off's explained; the change to the locked bench
+that arms the ring checks by the ring reset, written and tried on a copy; the bench now catches a
 counted event in the cycle of a core reset and the replay timing that
 mutant 110 changes; in 1.2 the status counters' change as a
 metal-only ECO with no cell changed and the layers from V4 up as in 1.1,
@@ -96,17 +111,19 @@ can reach, spare cells for metal-only ECOs, and the integration notes.
 
 Open, and written down in the run records and the design review: the
 1.2 GHz grade's gate-level runs (the bench's start-up race at 833 ps, in
-`signoff/pending`), so the grade is not signed off and its `--release` run
-was not made; the grade's `scan_en` tree has twice release 1.2's buffers,
-because the flow times `scan_en` at 833 ps in func mode where sign-off does
-not; no register tells release 1.1 from 1.2 or from the grade; during and
+`signoff/pending` until the locked bench holds the committed change), so
+the grade is not signed off, and neither its `--release` run nor a
+clean-checkout `make signoff` with the f4 layout was made; the estimator's
+schedule assertion fires before the core reset from one random start of
+the four-state simulator; the step that moves delay cells to short branches
+runs before each hold repair, not after it; no register tells release 1.1 from 1.2 or from the grade; during and
 just after a core reset the ring's status copies show counts from before
 it; in the mutant draws survive 2 (the hashing multiplier's clock-gate
 enable, argued to change no output), 4, 21, 28 and 92, while 110 (the
 candidate unit's `fire`) now fails the interleave test's replay check; the
 release run of release 1.1's configuration was not repeated with the
 release bars; the SRAM clock taps reach 14 to 43 ps of lead at SS in 1.1
-and 1.2 instead of the 60 ps aimed at; a stuck SRAM clock gate is not seen
+and 1.2, and 13 to 43 ps in the grade's f4, instead of the 60 ps aimed at; a stuck SRAM clock gate is not seen
 by scan; the bench's beat compare lets unknown bits through, which `make
 sram-read-check` covers beside it; the DRC deck runs on the windows that
 the sign-off draws; about 1,190 compare points of the RTL check rest on
@@ -115,9 +132,10 @@ views; flat timing of four copies and ATPG were not run.
 
 ## Targets
 
-Figures of the 1.2 GHz grade come from run s18 (`make signoff RECORD=1` on
-a clean checkout of commit da180f1), whose figures are in
-`runs/signoff.csv` under `pdcch_1g2`; those of release 1.2 from run s15.
+Figures of the 1.2 GHz grade come from run s19 (`make grade-signoff
+RECORD=1` at commit 8e74ee8, layout f4 from the grade code of commit
+79c16db), whose figures are in `runs/signoff.csv` under `pdcch_1g2`, and
+from the grade's reports of that build; those of release 1.2 from run s15.
 Release 1.1's are release 1.2's but for the ECO's rows. The runs are
 recorded in runs/ (*Runs* and the release records).
 
@@ -128,23 +146,23 @@ recorded in runs/ (*Runs* and the release records).
 | CCE cycles per beat, bundles of six | at most 1.0 | 446 / 446 = 1.0 | 1.0 | met (sign-off goal) |
 | die area, frozen outline | at most 40,676.5 um2 | 40,676.45 um2 | 40,676.45 | met (sign-off goal) |
 | outline, ports, pins, pin order | release 1.2's (grade) | unchanged against 1.2's routed DEF | | met (sign-off frozen) |
-| setup at SS, all modes | slack >= 0 | +8.1 ps func, +4.82 ns shift | +24.0 ps, +4.78 ns | met (sign-off slack) |
-| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +31.0 ps at SS, +12.7 ps at FF, both modes | +29.8 / +12.8 ps | met, 12.7 ps kept |
-| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 33.0 ps (limit 41.65) | 25.4 ps | met (sign-off sdc, clocks) |
-| SLVT share | at most 32% of cells | 13.3% of 58,228 cells, 60% of it in the equalizer | 0.0% | met (`make check-routed`, `make grade-cell-report`) |
+| setup at SS, all modes | slack >= 0 | +9.8 ps func (worst `core_clk` register path +44.6 ps), +4.80 ns shift | +24.0 ps, +4.78 ns | met (sign-off slack) |
+| hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.9 ps at SS, +12.7 ps at FF, both modes | +29.8 / +12.8 ps | met, 12.7 ps kept |
+| port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 22.5 ps at SS, 12.6 ps at FF (limit 41.65) | 25.4 ps | met (sign-off sdc, clocks) |
+| SLVT share | at most 32% of cells | 15.3% of 57,984 cells, 68% of it in the equalizer; no SLVT clock gate | 0.0% | met (`make check-routed`, `make grade-cell-report`) |
 | CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | 4 | met (bench) |
-| crossbar nets, median routed length | within 1.3 x Manhattan | 0.99 over 7,220 nets, 90th percentile 1.02 | 0.99 | met (`make check-crossbar-routes`) |
-| static IR drop | at most 2% per rail | 0.69% on the worse rail (estimate: SRAM power) | 0.63% / 0.58% | met (sign-off ir) |
+| crossbar nets, median routed length | within 1.3 x Manhattan | 0.99 over 7,379 nets, 90th percentile 1.05 | 0.99 | met (`make check-crossbar-routes`) |
+| static IR drop | at most 2% per rail | 0.73% on the worse rail (estimate: SRAM power) | 0.63% / 0.58% | met (sign-off ir) |
 | DRC and LVS | none beyond a stock block's | 0 judged DRC markers, LVS clean | clean | met (sign-off drc, lvs) |
-| power on the workload, TT | 29.0 mW (grade), 32.0 mW (1.2) | 24.7 mW (estimate: SRAM views) | 23.3 mW | met (sign-off power) |
-| leakage of the cells, TT and SS | listed | 0.142 and 1.074 mW (0.064 and 0.624 in 1.2) | | `make grade-leakage` |
-| cell area | 9,380 um2 (grade), 9,298 um2 (1.2) | 8,941 um2 | 8,930 um2 | met (sign-off figure) |
-| gate-level runs of the bench | pass from every start state | 24 of 96 runs pass; the other 72 fail only on the bench's start-up race at 833 ps | pass | open (`signoff/pending`) |
+| power on the workload, TT | 29.0 mW (grade), 32.0 mW (1.2) | 24.6 mW (estimate: SRAM views) | 23.3 mW | met (sign-off power) |
+| leakage of the cells, TT and SS | listed | 0.144 and 1.083 mW (0.064 and 0.624 in 1.2) | | `make grade-leakage` |
+| cell area | 9,380 um2 (grade), 9,298 um2 (1.2) | 8,935 um2 | 8,930 um2 | met (sign-off figure) |
+| gate-level runs of the bench | pass from every start state | 36 of 96 runs pass; the other 60 fail only on the bench's start-up race at 833 ps; with the committed bench change, on a copy outside the sign-off, all 96 pass on the same netlists | pass | open (`signoff/pending`) |
 | ECO of 1.2: cells added, removed, moved, resized | 0 each | | 0, 0, 0, 0 | |
 | status counters | FRAMES_DROPPED and AL_SKIPPED hold at 255 | as 1.2 (bench on RTL) | `test=saturate` passes on RTL, synthesis and routed netlist | met (bench, fault) |
 | utilization | 46% at the start | 51.7% routed in the frozen outline | 51.7% | outline as frozen |
-| cells | about 52,000 (ceiling 104,000) | 48,639 synthesized, 58,228 placed | 48,464 / 58,236 | within the ceiling |
-| mutants | 85% caught, 70% in control | 86.7% (26 of 30), control 90% | 86.7%, 90% | met (sign-off mutants) |
+| cells | about 52,000 (ceiling 104,000) | 48,650 synthesized, 57,984 placed | 48,464 / 58,236 | within the ceiling |
+| mutants | 85% caught, 70% in control | 86.7% (26 of 30), control 95% | 86.7%, 90% | met (sign-off mutants) |
 
 ## Building and testing
 
