@@ -485,13 +485,15 @@ clean-up in run f4*).
    * - G4
      - minor
      - Synthesis sized 37 clock gates as SLVT and repair swapped more, so
-       f3 had 70 SLVT clock gates among LVT tree buffers, and the tree's
-       delay did not move alike over the corners (0.7 ps of skew at FF in
-       the review's measurement).
+       f3 had 70 SLVT clock gates among LVT tree buffers, whose delay
+       does not move alike with theirs over the corners (run s18:
+       ``core_clk`` port register skew 33.0 ps at SS, 20.2 ps at FF).
      - The grade bars SLVT clock gates in synthesis and in every repair. No
        clock gate of the grade needs SLVT, as the output register's gate
-       enable (``cce_ready``) meets 833 ps with an LVT gate.
-     - run f4: no SLVT clock gate; s19's port register skew
+       enable (``cce_ready``) meets 833 ps with an LVT gate (97.7 ps of
+       setup slack at SS in s19).
+     - run f4: no SLVT clock gate; s19: port register skew 22.5 ps at SS,
+       12.6 ps at FF
    * - G5
      - minor
      - f3's worst setup path (+8.1 ps at SS, into
@@ -504,7 +506,8 @@ clean-up in run f4*).
        the end on its worst hold path that keeps the end's setup slack. On
        f3's ECO database that end went from +4.0 to +60.8 ps of setup in
        the flow's timing, with 15.9 ps of hold at FF.
-     - s19: the five worst ``core_clk`` paths end in no delay cell
+     - s19: the five worst ``core_clk`` paths (+44.6 to +52.1 ps at SS)
+       end in no delay cell
    * - G6
      - minor
      - The flow read 2.7 ps more hold than sign-off at FF at
@@ -514,7 +517,9 @@ clean-up in run f4*).
        coupling than the flow's extraction, puts each straight wire's
        coupling at its far node, and its timer loads the SRAM clock gate
        with the whole 25 fF pin. The SRAM's capture clock comes later:
-       1.9 ps from the extraction and 0.9 ps from the timer at that end.
+       about 1.5 ps from the extraction (0.9 ps from the layers' totals,
+       0.6 ps from the far-node coupling) and 0.85 ps from the timer, at
+       f3's worst SRAM end.
        In release 1.2 the gap was larger at most SRAM pins (3.2 ps mean)
        but hidden by hold cells that left those pins 2.4 ps above the
        flow's worst slack.
@@ -522,4 +527,5 @@ clean-up in run f4*).
        flow that wants sign-off's figure would time its hold ECO on an
        extraction made the sign-off's way and keep about 1 ps more at
        gated SRAM clock pins.
-     - analysis of f3's sign-off database; s19's hold at FF
+     - analysis of f3's sign-off database; s19: hold 12.7 ps at FF, at an
+       SRAM data input of ``u_re_buf_1``
