@@ -115,7 +115,7 @@ module pdcch_tb;
   int failed_index = -1;
   realtime test_start = 0.0;
   int seed = 1;
-  bit armed = 1'b0;                       // output checks start once the resets have acted
+  bit armed = 1'b0;                       // core-side checks start once the resets have acted
 
   function automatic void fail(input string text);
     report::fail(text);
@@ -400,6 +400,13 @@ module pdcch_tb;
   bit ring_in_was_valid = 1'b0;
   bit ring_rst_was_low = 1'b0;               // the ring reset was low at the last edge
 
+  // ring_out_valid may fall as late as the second ring_clk edge of a ring reset, and the monitor reads
+  // the value from before each edge, so the ring checks start at the third edge of the first ring
+  // reset of a test. They stay armed through later ring resets.
+  localparam int RING_ARM_EDGE = 3;
+  int ring_reset_edges = 0;                  // ring_clk edges since the ring reset was asserted
+  bit ring_armed = 1'b0;
+
   initial begin : ring_monitor
     for (int i = 0; i < 256; i++) begin
       ring_seen_data[i] = '0;
@@ -409,7 +416,11 @@ module pdcch_tb;
       @(posedge ring_clk);
       ring_seen_valid[ring_cycle % 256] = ring_out_valid;
       ring_seen_data[ring_cycle % 256] = ring_out_data;
-      if (armed) begin
+      ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
+      if (ring_reset_edges == RING_ARM_EDGE) begin
+        ring_armed = 1'b1;
+      end
+      if (ring_armed) begin
         if (!ring_rst_n && ring_rst_was_low && ring_out_valid) begin
           fail("ring_out_valid high after a ring_clk edge in the ring reset");
         end
@@ -707,6 +718,9 @@ module pdcch_tb;
     repeat (3) @(posedge core_clk);
     armed = 1'b1;
     ring_idle(4);
+    if (!ring_armed) begin
+      fail("bench: ring checks not armed before the ring reset release");
+    end
     ring_rst_n = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -719,6 +733,7 @@ module pdcch_tb;
   // the resets clear it, as at the start of a run.
   task automatic restart_bench();
     armed = 1'b0;
+    ring_armed = 1'b0;
     @(negedge core_clk);
     core_clk_run = 1'b0;
     ring_clk_run = 1'b0;
@@ -769,6 +784,7 @@ module pdcch_tb;
     end
     ring_in_was_valid = 1'b0;
     ring_rst_was_low = 1'b0;
+    ring_reset_edges = 0;
     ring_job_kind = JOB_BYTES;
     ring_job_addr = 0;
     ring_job_data = '0;

@@ -1,6 +1,6 @@
 diff -ru a/design.json b/design.json
---- a/design.json	2026-12-21 02:19:49.643418913 +0000
-+++ b/design.json	2026-12-21 02:19:49.647710855 +0000
+--- a/design.json
++++ b/design.json
 @@ -63,7 +63,7 @@
        "+test=core_reset,uncommitted_reset",
        "+test=ring_reset",
@@ -11,8 +11,8 @@ diff -ru a/design.json b/design.json
        "+test=full_scale,gaps",
        "+test=random +seed=1",
 diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
---- a/tb/pdcch_tb.sv	2026-12-21 02:19:49.640677381 +0000
-+++ b/tb/pdcch_tb.sv	2026-12-21 02:19:49.647046178 +0000
+--- a/tb/pdcch_tb.sv
++++ b/tb/pdcch_tb.sv
 @@ -288,9 +288,16 @@
    typedef enum int {
      READY_HIGH,
@@ -88,7 +88,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
          default: begin
            if (ready_run <= 0) begin
              ready_state = !ready_state;
-@@ -660,6 +685,19 @@
+@@ -671,6 +696,19 @@
      end
    endtask
  
@@ -108,7 +108,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
    // Status follows the core within a few ring cycles; FRAMES_DONE also waits for the equalization
    // of frames that send nothing
    task automatic check_status();
-@@ -670,12 +708,13 @@
+@@ -681,12 +719,13 @@
      do begin
        ring_read(ADDR_FRAMES_DONE, data);
        polls++;
@@ -127,7 +127,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
    endtask
  
    task automatic check_identity();
-@@ -762,6 +801,11 @@
+@@ -777,6 +816,11 @@
      cce_held = 1'b0;
      replay_from = -1;
      replay_frame = -1;
@@ -139,7 +139,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
  
      for (int i = 0; i < 256; i++) begin
        ring_seen_data[i] = '0;
-@@ -912,7 +956,8 @@
+@@ -928,7 +972,8 @@
      $display("FIGURE ingest_wait_cycles %0d", wait_cycles);
    endtask
  
@@ -149,7 +149,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
    task automatic test_interleave();
      image_t image;
      int number;
-@@ -948,6 +993,22 @@
+@@ -964,6 +1009,22 @@
        scoreboard::check_cost_rate(number);
      end
  
@@ -172,7 +172,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
      put_coreset(image, 0, stimulus::coreset_interleaved(18, 3, 2, 1, 77));     // L 6, R 3
      put_coreset(image, 1, stimulus::coreset_interleaved(18, 3, 1, 2, 131));    // L 3, R 6
      put_coreset(image, 2, stimulus::coreset_interleaved(48, 2, 0, 0, 250));    // L 2, R 2
-@@ -959,6 +1020,7 @@
+@@ -975,6 +1036,7 @@
        wait_drained();
        scoreboard::check_cost_rate(number);
      end
@@ -180,7 +180,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
      for (int p = 3; p >= 0; p--) begin
        void'(stream::queue_frame(image, stimulus::qpsk_frame(p, 200 + p, get_coreset(image, p).n_sym)));
      end
-@@ -2076,6 +2138,146 @@
+@@ -2092,6 +2154,146 @@
      note($sformatf("%0d LLR signs checked against the bits sent in %0d frames", checked, frames.size()));
    endtask
  
@@ -327,7 +327,7 @@ diff -ru a/tb/pdcch_tb.sv b/tb/pdcch_tb.sv
    // MAIN
    // +test= takes one name or a comma-separated list
    function automatic void split_tests(input string list);
-@@ -2121,6 +2323,7 @@
+@@ -2137,6 +2339,7 @@
          "empty_coreset": test_empty_coreset();
          "uncommitted_reset": test_uncommitted_reset();
          "gaps": test_gaps();
