@@ -212,15 +212,26 @@ module pdcch_crossbar
   assign cce_valid = out_valid;
   assign xbar_next_seq = next_seq;
 
+`ifndef SYNTHESIS
   // READ PATH BOUND
   // A beat reaches the port four cycles after the issue of its last read, and
-  // never more than five.
+  // never more than five. A random start state can leave rst_n high, so the
+  // check waits for the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   property read_path_bound;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       out_load |-> ($past(issue_valid && issue_beat_done, 3) && ($past(issue_seq, 3) == ctl_e3.seq))
                    || ($past(issue_valid && issue_beat_done, 4) && ($past(issue_seq, 4) == ctl_e3.seq));
   endproperty
 
   assert property (read_path_bound);
+`endif
 
 endmodule

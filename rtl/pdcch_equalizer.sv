@@ -217,11 +217,19 @@ module pdcch_equalizer
     end
   end
 
+`ifndef SYNTHESIS
+  // STATE CHECK
+  // A random start state can leave rst_n high in any state, so the check waits for the first reset.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!est_done || state == STATE_IDLE);
     end
   end
+`endif
 
   // SEQUENCER
   always_ff @(posedge clk) begin

@@ -668,9 +668,17 @@ module pdcch_estimator
     end
   end
 
-  // schedule checks
+`ifndef SYNTHESIS
+  // SCHEDULE CHECKS
+  // A random start state can leave rst_n and fin_active high, so the checks wait for the first reset.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && fin_active) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+
+    if (reset_seen && rst_n && fin_active) begin
       if (fin_write_est && est_reload) begin
         assert (h_valid);
       end
@@ -691,6 +699,7 @@ module pdcch_estimator
       end
     end
   end
+`endif
 
   // MEMORY PORT
   logic        wdata_clk;

@@ -408,7 +408,6 @@ module pdcch_ingest
         end
 
         POSITION: begin
-          usable_check: assert (usable_frame == usable(cs));
           if (!usable_frame) begin
             state <= CONSUME;
             ready <= 1'b1;
@@ -471,6 +470,20 @@ module pdcch_ingest
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // FRAME CHECK
+  // A random start state can leave rst_n high in any state, so the check waits for the first reset.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && state == POSITION) begin
+      usable_check: assert (usable_frame == usable(cs));
+    end
+  end
+`endif
 
   // PILOTS
   assign pilot_valid = in_valid && !in_beat[0];
