@@ -225,7 +225,9 @@ module pdcch_equalizer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    end
+
+    if (reset_seen && rst_n) begin
       assert (!est_done || state == STATE_IDLE);
     end
   end
