@@ -26,9 +26,12 @@ bench to judge no output before reset has acted.
 The change
 ----------
 
-The bench is locked, so the change is a patch for the lock,
-``tb/changes/ring_checks_after_ring_reset.patch`` (``patch -p1`` on
-``tb/pdcch_tb.sv``). Only the start of the ring checks moves:
+The bench is locked, so the change was first committed as a patch for the
+lock, ``tb/changes/ring_checks_after_ring_reset.patch`` (commit 02ad7d9,
+``patch -p1`` on ``tb/pdcch_tb.sv``). The lock adopted it unchanged. From
+commit f24304c on, ``tb/pdcch_tb.sv`` is the locked copy that holds it, and
+the patch is removed (see Adoption below). Only the start of the ring
+checks moves:
 
 - The ring monitor counts the ``ring_clk`` edges at which ``ring_rst_n`` is
   low, from the assertion on, and arms the ring checks at the third edge of
@@ -52,10 +55,10 @@ longer judged. At 941 ps the old bench did judge it. The block's fall at the
 first edge is still checked at every mid-run ring reset, by
 ``ring_reset_assert`` and by the monitor from the second edge on.
 
-Release 1.2's ``eco/status_saturate/bench.patch`` applies on top of the
+Release 1.2's ``eco/status_saturate/bench.patch`` applied on top of the
 changed bench with ``patch -p1``, with offsets of up to 16 lines and no fuzz,
-so its tests are unchanged. No second version of it was needed. Applying
-the two patches in either order gives the same file.
+so its tests are unchanged. Applying the two patches in either order gave
+the same file.
 
 Evidence
 --------
@@ -185,10 +188,10 @@ repository's root:
 .. code-block:: sh
 
    mkdir -p /tmp/ring_fault && cp -r rtl tb model /tmp/ring_fault/
-   patch -d /tmp/ring_fault -p1 < tb/changes/ring_checks_after_ring_reset.patch
    patch -d /tmp/ring_fault -p1 < tests/cases/ring_checks/ring_valid_ignores_reset.patch
 
-and point a copied design file at the copy. The results:
+and point a copied design file at the copy. Before the adoption, the ring
+check patch was applied to the copy's bench first. The results:
 
 - ``ring_valid_ignores_reset`` (the output valid register has no reset, so
   a byte that arrives in the ring reset is forwarded as valid): the ring
@@ -243,8 +246,45 @@ Not run or not checked
 - From random two-state start 4, in the ring reset run at 0.833 ns, the
   estimator's schedule assertion at line 678 of ``rtl/pdcch_estimator.sv``
   (``assert (scale_valid)``) fails at 417 ps, the first ``core_clk`` edge,
-  before the bench asserts the core reset at 1 ns. The bench still prints ``BENCH PASS``, and the
-  simulator exits 1. It fails the same way with the unchanged bench, so
-  it has nothing to do with this change. The assertion is gated with the
-  synchronized reset, which a random start can leave high. It was not
-  followed up.
+  before the bench asserts the core reset at 1 ns. The bench still prints
+  ``BENCH PASS``, and the simulator exits 1. It fails the same way with the
+  unchanged bench, so it has nothing to do with this change. The cause and
+  its fix are in the record *RTL checks at a random start*.
+
+Adoption
+--------
+
+The lock took the change unchanged. Commit f24304c copies the locked bench
+into ``tb/`` (``signoff lock`` passes), removes the patch and drops the
+pending row of the grade's ``gatesim``. The locked file equals the old bench
+with the patch applied, byte for byte.
+
+Release 1.2's ``bench.patch`` was regenerated against the adopted bench in
+the same commit. It now applies without offsets, and the patched bench and
+design file that it yields are byte-equal to those that the old patch gave
+on the adopted bench.
+
+The two planted ring faults were run again against the adopted bench, in
+the four-state simulator at 0.941 ns on the RTL at f24304c, with the two
+test lists of the table above. Both are still caught, with the same lines
+as before, and the unchanged RTL passes both lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``ring_reset``
+     - ``core_reset,uncommitted_reset``
+   * - unchanged
+     - pass
+     - pass
+   * - ``ring_valid_ignores_reset``
+     - fail, 5 errors (first at core cycle 38207)
+     - pass
+   * - ``ring_valid_without_byte``
+     - fail, 21 errors (first at core cycle 535)
+     - fail, 21 errors (first at core cycle 535)
+
+The sign-off's gate-level, mutant and coverage runs with the adopted bench
+are those of the release 2.0 sign-off (*Release 2.0: sign-off from a clean
+checkout*).
