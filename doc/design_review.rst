@@ -428,7 +428,9 @@ every exception keeps its reason.
 
 Rows G3 to G6 were found after that review, in the grade's own figures,
 and were fixed or explained in run f4 (record *Release 2.0: the grade's
-clean-up in run f4*).
+clean-up in run f4*). Rows G7 and G8 came with the bench's adoption and
+apply to all three configurations (records *Bench: ring checks armed by the
+ring reset* and *RTL checks at a random start*).
 
 .. list-table::
    :header-rows: 1
@@ -462,15 +464,13 @@ clean-up in run f4*).
        passes at 0.941 ns from the same start.
      - None in the grade, which keeps release 1.2's function. The
        interface lets ``ring_out_valid`` fall at the first or second
-       ``ring_clk`` edge of the reset. The change to the locked bench is
-       ``tb/changes/ring_checks_after_ring_reset.patch``: the ring checks
-       start at the third ``ring_clk`` edge of the ring reset, counted on
-       ``ring_clk``, so they hold at any core period. The item stands in
-       the pending list until the lock holds that change.
-     - the sign-off's gatesim of ``pdcch_1g2``, open; on a patched copy
-       (not sign-off) the grade's 96 gate-level runs pass at 833 ps, the
-       unchanged bench fails 60 of them, and two planted ring faults are
-       caught (record *Bench: ring checks armed by the ring reset*)
+       ``ring_clk`` edge of the reset. The bench's ring checks now start
+       at the third ``ring_clk`` edge of the ring reset, counted on
+       ``ring_clk``, so they hold at any core period (row G7).
+     - run s20: the sign-off's gatesim of ``pdcch_1g2`` passes, 24 of 24
+       items (every test from four starts on both netlists); the bench
+       before the change failed 60 of the 96 runs (record *Bench: ring
+       checks armed by the ring reset*)
    * - G3
      - minor
      - The flow left ``scan_en`` free in func mode, so at 833 ps it timed
@@ -529,3 +529,35 @@ clean-up in run f4*).
        gated SRAM clock pins.
      - analysis of f3's sign-off database; s19: hold 12.7 ps at FF, at an
        SRAM data input of ``u_re_buf_1``
+   * - G7
+     - serious
+     - The bench armed its ring checks three ``core_clk`` edges after the
+       start reset, so at 833 ps it judged ``ring_out_valid`` before the
+       first ``ring_clk`` edge of the ring reset, while the node's
+       register still held its start value (row G2). At 941 ps the same
+       checks judged the second edge, which the interface also leaves
+       free.
+     - The bench's ring checks are armed at the third ``ring_clk`` edge
+       of the test's first ring reset and stay armed through later ring
+       resets. The bench fails if they are unarmed when it releases the
+       ring reset. The change is in the bench from commit f24304c on, and
+       release 1.2's bench patch was regenerated on it.
+     - run s20: gatesim of all three configurations passes; the two
+       planted ring faults of ``tests/cases/ring_checks`` are caught by
+       the adopted bench; mutants and coverage of all three configurations
+       in s20 (record *Release 2.0: sign-off from a clean checkout*)
+   * - G8
+     - minor
+     - From random two-state starts of the four-state simulator, the
+       estimator's schedule check (``assert (scale_valid)``, start 4, at
+       417 ps), the ingest's frame check (start 6) and the equalizer's
+       state check (start 7) fired before the bench asserted the core
+       reset. They were gated with the synchronized reset alone, which a
+       random start can leave high.
+     - Each check waits for a register, in simulation only, that is set at
+       the first edge with the reset asserted (commits 3087f9f and
+       4b7474b). The synthesized netlists of all three configurations are
+       unchanged, byte for byte.
+     - random starts 1 to 12 of the ring reset test at 0.833 ns pass; the
+       planted fault ``tests/cases/schedule_checks/scale_after_noise.patch``
+       still fires the ``scale_valid`` check after reset

@@ -606,7 +606,7 @@ in func mode beyond the faster clock, and shift mode is the same.
      - 12.7 ps at FF, 29.9 ps at SS
    * - power on the workload at TT
      - 23.3 mW
-     - 24.6 mW (run s19)
+     - 24.6 mW (runs s19 and s20)
    * - leakage of the cells at TT and SS
      - 0.064 and 0.624 mW
      - 0.144 and 1.083 mW
@@ -625,7 +625,9 @@ it places. The two grades' netlists and layouts differ in every cell, so an
 ECO made on one does not carry over to the other. The grade has its own 288
 spare cells in the same 24 clusters. ``make signoff`` builds the grade's
 hand-off folder in ``build/grade_1g2/handoff``, with the same files as
-release 1.2's.
+release 1.2's but for the ECO's spare mapping. The abstract (``pdcch.lef``)
+is release 1.2's, byte for byte, so a floorplan made with either grade
+holds for both. Every other view is the grade's own (run s20).
 
 What rests on estimates
 -----------------------

@@ -1198,7 +1198,8 @@ layouts in three points that the plan left open:
 
 The repairs after placement took the SLVT share of the routed layout to
 15.3% (8,878 of 57,984 cells, fill and taps not counted), against the limit
-of 32%. By unit (``make grade-cell-report``, run s19's build), with each
+of 32%. By unit (``make grade-cell-report``, run s19's build, which s20
+rebuilt byte for byte), with each
 cell counted in the module that holds it:
 
 .. list-table::
@@ -1269,7 +1270,7 @@ SLVT costs leakage. The standard cells leak 0.144 mW at TT (0.087 mW of it
 in SLVT) and 1.083 mW at SS (0.531 mW in SLVT), against 0.064 and
 0.624 mW in release 1.2 (``make grade-leakage``; the SRAMs add 1.031 mW
 from their typical view). At TT that is a small part of the workload's
-power, 24.6 mW (run s19) against the limit of 29.0 mW.
+power, 24.6 mW (runs s19 and s20) against the limit of 29.0 mW.
 
 SLVT also shortens short paths at FF. The grade's hold ECO aims at 15 ps
 instead of 12, because sign-off reads up to 2.7 ps less hold than the
@@ -1277,7 +1278,7 @@ flow's extraction at the SRAM data inputs (*Design review*, G6).
 The least hold slack at sign-off, 12.7 ps at FF in both modes, is at an
 SRAM data input of ``u_re_buf_1``.
 
-The other paths fit as planned (sign-off at SS, run s19):
+The other paths fit as planned (sign-off at SS, runs s19 and s20):
 
 - The worst ``core_clk`` register paths keep 44.6 to 52.1 ps, in the
   equalizer's partial products and the hashing step.
@@ -1292,3 +1293,12 @@ The other paths fit as planned (sign-off at SS, run s19):
   crossing bound with 9.8 ps to spare. These are the block's worst setup
   paths: each is a single path from its pin, and its delay cells hold
   that pin in shift mode.
+
+Sign-off
+~~~~~~~~
+
+Run s20 (``make signoff RECORD=1`` on a clean checkout of commit 4b7474b)
+rebuilt the grade's layout byte for byte as f4 and signed it off, with its
+gate-level runs passing from every start on both netlists. The grade's
+release run on that build is s23. Both are recorded in *Release 2.0:
+sign-off from a clean checkout*.

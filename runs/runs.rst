@@ -417,3 +417,14 @@ parasitics.
      - 0
      - cell area 8,934.9, power 24.63 mW, SLVT 15.3%
      - *Release 2.0: the grade's clean-up in run f4*
+   * - s20, make signoff RECORD=1 from a clean checkout (releases 1.1, 1.2 and 2.0, adopted bench)
+     - commit 4b7474b
+     - SIGNOFF PASS for 1.1 (29 passed), 1.2 (30 passed) and the grade (30 passed, gatesim 24 of 24), every own check passed, nothing pending; every routed DEF equal to s19's
+     - 48,359, 48,464 and 48,650
+     - +24.0 (1.1, 1.2) and +9.8 (grade), sign-off
+     - 0
+     - +29.8 / +12.8 (1.1, 1.2), +29.9 / +12.7 (grade), at SS / FF
+     - 0
+     - 0
+     - as s19 and s15 (same layouts)
+     - *Release 2.0: sign-off from a clean checkout*
