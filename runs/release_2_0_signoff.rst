@@ -16,8 +16,8 @@ grade's layouts beside them, and wrote both hand-off folders.
    SIGNOFF PASS pdcch-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
    SIGNOFF PASS pdcch_1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The make target exited 0 after 215 minutes. The flow took 59 of them; the
-three sign-offs took 46, 51 and 52 minutes, the later two beside the first
+The make target exited 0 after 215 minutes. The flow took 59 of them, and
+the three sign-offs 46, 51 and 52 minutes, the later two beside the first
 release runs (below). Every own check passed on the ECO's and on the
 grade's layout (``check-routed``, ``check-crossbar-routes``,
 ``check-abstract``, ``scan-sim``, ``scan-capture-sim``, ``reset-sim``,
@@ -30,7 +30,8 @@ Rebuilt layouts
 Every layout came out as before. The routed DEF and netlist of each
 configuration, release 1.1's ``9_eco.def`` and the grade's, and the three
 synthesized netlists are byte-equal to those of run s19's build (commit
-8e74ee8, RTL before the change to the checks):
+8e74ee8, RTL before the change to the checks). The synthesized netlists'
+sums are in *RTL checks at a random start*, the others here:
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +126,8 @@ release 1.1's, whose bench lacks release 1.2's replay check. The ring
 mutants of the draw (6, 8, 11, 15 and 25, in the ring, the configuration
 registers and the synchronizers) are all caught, by the ring reset,
 backpressure and random tests, so arming the ring checks two ``ring_clk``
-edges later cost no catch. The coverage moved by a few points in a
-thousand because the checks that now wait for reset add lines and branches,
+edges later cost no catch. The coverage moved by a few hundredths of a
+point because the checks that now wait for reset add lines and branches,
 all covered.
 
 Two mutants change their verdict from run to run with the same draw and
@@ -134,7 +135,8 @@ the same RTL:
 
 - Mutant 2 (the hashing multiplier's clock-gate enable with ``!rst_n``
   stuck) was proved equivalent in the grade's s20, set aside by rule in
-  release 1.1's runs and a survivor in the ECO's s20, as in s15.
+  release 1.1's runs, and a survivor in the ECO's s20, as in s15 and in
+  the grade's s19. That is the grade's move from 86.7% to 90%.
 - Control mutant 91 (``diff_load = z_valid && (z_index != 2'd0)`` with the
   index test stuck at 1) was set aside by the sign-off's rule in release
   1.1's runs, in the grade's s20 and in s19, and survived in the ECO's s20
@@ -143,12 +145,13 @@ the same RTL:
 No test was written for 91, because no input sequence lets it change an
 output. With the mutant, the first pilot of each REG also loads the
 difference register, and its squares are added to the noise energy of the
-REG before. That energy is written to the estimate memory at the fourth
-cycle after the REG's last pilot, and the next REG's first pilot comes two
-beats after that pilot at the earliest (pilots at REs 1, 5 and 9, two REs
-a beat). The mutant's first addition then lands at the edge after the
-write. The next REG's second pilot restarts the energy, so the extra
-terms never reach a write. This is argued from the RTL and not proved. The
+REG before. The write data register takes that energy at the end of the
+fourth cycle after the REG's last pilot, and the next REG's first pilot
+comes two beats after that pilot at the earliest (pilots at REs 1, 5 and 9,
+two REs a beat). The mutant's first addition then changes the energy at
+that same edge, so the register still takes the value from before it. The
+next REG's second pilot restarts the energy, so the extra terms never
+reach a write. This is argued from the RTL and not proved. The
 sign-off's own rule, where it applied, reached the same verdict (the
 mutant changes only a RAM's idle pins).
 

@@ -137,13 +137,13 @@ Open, and written down in the run records and the design review:
   inputs was analysed on the grade's layout f3, not on f4.
 - A ring node whose valid register has no reset is caught only by the
   `ring_reset` test.
-- Mutant survivors: 4, 21 and 28 in every configuration; 2 in release
-  1.2's draw (the hashing multiplier's clock-gate enable, argued to change
-  no output); in control, 92 in every configuration, 110 (the candidate
-  unit's `fire`) in release 1.1's, whose bench lacks 1.2's replay check,
-  and 91 (the estimator's `diff_load` at the first pilot of a REG) in 1.2's
-  and the grade's, argued to change no output and set aside by rule in
-  1.1's draw.
+- Mutant survivors in run s20: 4, 21 and 28 in every configuration, and
+  2 (the hashing multiplier's clock-gate enable, argued to change no
+  output) in release 1.2's. In control, 92 in every configuration, 110
+  (the candidate unit's `fire`) in release 1.1's, whose bench lacks 1.2's
+  replay check, and 91 (the estimator's `diff_load` at the first pilot of
+  a REG) in release 1.2's. 91 is argued, not proved, to change no output,
+  and the sign-off's rule set it aside in the other two configurations.
 - The step that moves delay cells to short branches runs before each hold
   repair, not after it.
 - No register tells release 1.1 from 1.2 or from the grade, and during and
