@@ -428,3 +428,25 @@ parasitics.
      - 0
      - as s19 and s15 (same layouts)
      - *Release 2.0: sign-off from a clean checkout*
+   * - s21, signoff run --release of pdcch on s20's build
+     - commit 4b7474b
+     - SIGNOFF PASS with the release bars (30 passed, record 25 of 25, faults 3 of 3), nothing pending
+     - 48,359
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Release 2.0: sign-off from a clean checkout*
+   * - s22, signoff run --release of pdcch-eco on s20's build
+     - commit 4b7474b
+     - SIGNOFF PASS with the release bars (31 passed, record 25 of 25, frozen 17 of 17, faults 1 of 1), nothing pending
+     - 48,464
+     - +24.0 (sign-off, extracted)
+     - 0
+     - +29.8 at SS, +12.8 at FF
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Release 2.0: sign-off from a clean checkout*
