@@ -1300,5 +1300,5 @@ Sign-off
 Run s20 (``make signoff RECORD=1`` on a clean checkout of commit 4b7474b)
 rebuilt the grade's layout byte for byte as f4 and signed it off, with its
 gate-level runs passing from every start on both netlists. The grade's
-release run on that build is s23. Both are recorded in *Release 2.0:
+release run on that build, s23, passed too. Both are recorded in *Release 2.0:
 sign-off from a clean checkout*.

@@ -204,15 +204,20 @@ more (at least 5.0 GB was left free).
 
    s21  SIGNOFF PASS pdcch: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    s22  SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
+   s23  SIGNOFF PASS pdcch_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
 s21 repeats the release run of release 1.1's configuration, which was not
 repeated at release 1.2's commit. It matched every recorded figure (record
-25 of 25) and caught its three planted faults (faults 3 of 3), in
-81 minutes. s22, release 1.2's configuration, matched every recorded
-figure (record 25 of 25), held the frozen table against release 1.1's
-layout (17 of 17) and caught its planted fault, in 87 minutes. In s22 the
-sign-off proved mutant 2 equivalent, so the ECO's draw read 90% (27 of 30)
-there, with 91 and 92 surviving in control (90%).
+25 of 25) and caught its three planted faults (faults 3 of 3), in 81
+minutes. s22, release 1.2's configuration, matched every recorded figure
+(record 25 of 25), held the frozen table against release 1.1's layout (17
+of 17) and caught its planted fault, in 87 minutes. In s22 the sign-off
+proved mutant 2 equivalent, so the ECO's draw read 90% (27 of 30) there,
+with 91 and 92 surviving in control (90%). s23, the grade's configuration,
+matched every recorded figure (record 25 of 25), held the frozen table
+against release 1.2's routed DEF and caught its planted fault, in 92
+minutes. Nothing is pending in any configuration, so releases 1.1, 1.2 and
+2.0 are signed off from the one checkout of 4b7474b.
 
 Not run or not checked
 ----------------------

@@ -450,3 +450,14 @@ parasitics.
      - 0
      - as s20 (same layout)
      - *Release 2.0: sign-off from a clean checkout*
+   * - s23, signoff run --release of pdcch_1g2 on s20's build
+     - commit 4b7474b
+     - SIGNOFF PASS with the release bars (31 passed, record 25 of 25, frozen 4 of 4, gatesim 24 of 24, faults 1 of 1), nothing pending
+     - 48,650
+     - +9.8 (sign-off)
+     - 0
+     - +29.9 at SS, +12.7 at FF
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Release 2.0: sign-off from a clean checkout*

@@ -60,13 +60,12 @@ every own check passing:
     SIGNOFF PASS pdcch-eco: 30 passed; not applicable: antenna, rebuilt, levels, record
     SIGNOFF PASS pdcch_1g2: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The release runs of release 1.1's and release 1.2's configurations on
-that build (s21 and s22) gave:
+The release runs of the three configurations on that build (s21 to s23)
+gave:
 
     SIGNOFF PASS pdcch: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
-
-The grade's release run (s23) was still running at this commit.
+    SIGNOFF PASS pdcch_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
 The grade read +9.8 ps of setup at SS (the worst `core_clk` path
 +44.6 ps), +12.7 ps of hold at FF, 15.3% SLVT, cell area 8,935 um2 and
