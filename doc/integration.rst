@@ -246,8 +246,9 @@ one ``ring_clk`` cycle later, so a frame passes the four copies in four
 cycles. A frame is addressed by its hop count (byte 0, bits 4:0). The host
 sends hop count ``k`` to reach copy ``k``. A node decrements the count of a
 frame that is not yet taken, and the node that sees 0 executes the frame,
-sets its taken bit and puts the read data and the acknowledge into bytes 2
-and 3. A frame that returns to the host untaken addressed no copy.
+sets its taken bit, puts the read data of a read into byte 2 and sets the
+acknowledge in byte 3. A frame that returns to the host untaken addressed no
+copy.
 
 A commit reaches the copy's core within 16 ``ring_clk`` cycles of byte 2 of
 the commit frame, and the CORESETs whose first beat is taken afterwards use
@@ -274,8 +275,9 @@ bundles of six).
      - after ``cce_ready`` has been low, the next beat within ten cycles of
        the held one being taken
    * - demapper
-     - ``re_tready`` low for up to 30 cycles after the first beat of each
-       CORESET symbol
+     - ``re_tready`` low for up to 34 cycles after the first beat of each
+       CORESET symbol, and up to 17 after the first beat of an RB group that
+       follows a gap
    * - demapper
      - ``re_tready`` low for about 1,339 cycles after the last beat of a full
        frame, and a full CORESET taken every 2,565 cycles

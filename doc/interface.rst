@@ -150,7 +150,7 @@ order 0, 2, 3, 4, 6, 7, 8, 10, 11 (data index ``j`` = 0 to 8).
 
 Flow control is AXI4-Stream: a beat moves when ``re_tvalid`` and
 ``re_tready`` are high on a rising edge, and the source holds its beat until
-then. ``re_tready`` is low:
+then. ``re_tready`` is low only in these cases:
 
 * while the core is in reset, and after the core reset until the first
   configuration snapshot has arrived;
@@ -162,7 +162,9 @@ then. ``re_tready`` is low:
   symbol's positioning);
 * from the last beat of an accepted frame until the equalizer has read the
   RE buffer (the finalize pass, a wait for a free LLR half if both are in use,
-  and the equalization itself).
+  and the equalization itself);
+* for at most one cycle after the last beat of a dropped frame (see Frames
+  that are not taken).
 
 Frames that are not taken
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -178,8 +180,6 @@ comes from it:
   up to and including the one with ``re_tlast``;
 * an unusable configuration: beats are consumed up to and including the one
   with ``re_tlast``.
-
-After a dropped frame ``re_tready`` returns high within a few cycles.
 
 Processing of a CORESET
 -----------------------
@@ -325,7 +325,8 @@ For a UE-specific set ``Y = Y_p,n_s``, with ``Y_p,-1 = RNTI``,
 CS_SHIFT_HI register (the configured ``controlResourceSetId``, 0 to 15), not
 the local id ``p``. When ``floor(N_CCE / AL) = 0`` the level's candidates
 are skipped, and ``AL_SKIPPED`` counts one for each such set and level with
-``M > 0`` (up to its limit in release 1.2, see Status registers).
+``M > 0`` of a CORESET that is processed (up to its limit in release 1.2, see
+Status registers). A dropped frame counts none.
 
 Beats leave in this order: CORESETs in frame order; within a CORESET, sets
 0 to 9; within a set, aggregation levels 1 to 16; within a level, candidates
@@ -391,7 +392,9 @@ with ``ring_out_valid`` low.
      - unchanged
    * - 2
      - write data (any value for a read)
-     - read data from the target (0 with an error), otherwise unchanged
+     - a read's data from the target (0 with an error). A write's data
+       passes unchanged, also with an error, and so does byte 2 at every
+       other node.
    * - 3
      - 0
      - bit 0 acknowledge, bit 1 error, set by the target
@@ -449,7 +452,10 @@ Register map
      - RO
      - 0x00
      - CORESETs whose assembly has ended (last beat taken, or nothing to
-       send), modulo 256
+       send), modulo 256, counted as they end. A CORESET with nothing to
+       send ends when its candidates have been generated, which can be
+       before an older CORESET's last beat is taken. A value of ``n``
+       therefore does not mean that the first ``n`` CORESETs have ended.
    * - 0x09
      - FRAMES_DROPPED
      - RO
@@ -468,7 +474,10 @@ Register map
      - 0x00
      - cycles from the first RE-buffer read to the last LLR write of the
        last equalized CORESET, both included (a wait for a free LLR half
-       comes before the first read and is not counted)
+       comes before the first read and is not counted). Only the used REGs
+       are equalized, one REG pair every ``36 / EQ_LANES`` cycles, which
+       gives ``3 N_CCE * 36 / EQ_LANES + 9`` for a CORESET of ``N_CCE``
+       CCEs (one cycle more at one lane)
    * - 0x10 + 8p
      - CS_NRB
      - RW
@@ -564,7 +573,10 @@ the core this way. The core's
 request stands until it is served, also across a ring reset, and a commit
 made while the core is in reset is delivered after the core reset ends. A
 snapshot reaches the core at most 16 ``ring_clk`` cycles after byte 2 of the
-commit frame, when nothing was pending.
+commit frame, when nothing was pending. With nothing pending and the core out
+of reset, CONTROL bit 0 clears within 10 ``ring_clk`` cycles of byte 2. It
+clears at the fourth ``ring_clk`` edge after byte 2 unless the snapshot that
+the core asks for after its own reset is still in transfer.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -658,16 +670,17 @@ dropped, whatever its state, and the status counters restart at 0, also from
 255. The first event after the release counts one. The ring,
 its registers and its snapshot are untouched. The reset is released through a
 synchronizer on ``core_clk``. In the first cycle after the release the core
-asks for a snapshot, and the ring starts the answer about three ``ring_clk``
-cycles later. The answer carries the committed configuration: the values of
-the last commit whose snapshot has been sent, or the registers' reset values
-when none has been sent since the ring reset. A commit whose snapshot starts
-while the core asks is itself the answer. A snapshot that a commit left
-pending is applied first if it comes first, but ``re_tready`` stays low
-until the answer has arrived, so the first frame always sees a committed
-configuration and never a write that no commit's snapshot has carried. A
-beat offered in the first cycle after the release is therefore taken only
-once that answer is in.
+asks for a snapshot. With the ring running and out of reset, ``re_tready``
+rises within 12 ``ring_clk`` cycles of the release, even when a commit's
+snapshot is in transfer. The answer carries the committed configuration: the
+values of the last commit whose snapshot has been sent, or the registers'
+reset values when none has been sent since the ring reset. A commit whose
+snapshot starts while the core asks is itself the answer. A snapshot that a
+commit left pending is applied first if it comes first, but ``re_tready``
+stays low until the answer has arrived, so the first frame always sees a
+committed configuration and never a write that no commit's snapshot has
+carried. A beat offered in the first cycle after the release is therefore
+taken only once that answer is in.
 
 ``ring_rst_n`` alone: ``ring_out_valid`` falls at the first or second
 ``ring_clk`` edge after the reset is asserted (the reset pin passes a
@@ -677,9 +690,10 @@ in progress is lost, and the registers return to their reset values.
 A pending commit is cancelled, and so is a waiting one. The core then holds
 either its old snapshot or the committed one, whole and never a mix, and its
 traffic goes on. The committed configuration that a later core reset would
-bring returns to the reset values. After the release the node takes
-a frame only once it has seen ``ring_in_valid`` low, so a frame that was
-already running at the release is dropped whole and not forwarded.
+bring returns to the reset values. After the release the node takes a frame
+only once it has seen ``ring_in_valid`` low. A frame that was already running
+at the release, or whose first byte comes before the third ``ring_clk`` edge
+after the release, is dropped whole and not forwarded.
 
 Both resets together, as at power-up: the core's request for a snapshot
 stands until the ring is out of reset and serves it, in either order of
