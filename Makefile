@@ -38,6 +38,7 @@ help:
 	@echo "make grade-before release 1.2's routed layout timed at 833 ps with its sign-off parasitics"
 	@echo "make grade-signoff  the grade's whole sign-off, own checks and hand-off folder"
 	@echo "make grade-leakage  leakage of release 1.2 and of the grade at TT and SS, by Vt"
+	@echo "make scan-enable-timing  scan_en into every scan enable pin of releases 1.1 and 1.2, at SS and FF"
 
 # ============================================================================
 # FLOW
@@ -473,6 +474,8 @@ signoff:
 	$(call signoff_whole,$(GRADE_CONFIG),pdcch_1g2); \
 	wait $$checks || status=1; \
 	grep -qx 0 $(BUILD)/signoff/eco-own-checks.status || status=1; \
+	$(MAKE) scan-enable-timing scan-enable-timing-fault > $(BUILD)/signoff/scan-enable-timing.log 2>&1 \
+	  && echo "scan enable timing of 1.1 and 1.2: pass" || { echo "scan enable timing of 1.1 and 1.2: FAIL"; status=1; }; \
 	cat $(ECO_DIR)/own_checks.txt $(GRADE_DIR)/own_checks.txt; \
 	$(MAKE) eco-handoff > $(BUILD)/signoff/eco-handoff.log 2>&1 || { echo "eco handoff: FAIL"; status=1; }; \
 	$(MAKE) grade-handoff > $(BUILD)/signoff/grade-handoff.log 2>&1 || { echo "grade handoff: FAIL"; status=1; }; \
@@ -487,3 +490,37 @@ include eco/status_saturate/eco.mk
 # SPEED GRADE
 # ============================================================================
 include grade/1g2/grade.mk
+
+# ============================================================================
+# SCAN ENABLE TIMING
+# ============================================================================
+# Sign-off holds scan_en by case analysis in both modes, and the flow of
+# releases 1.1 and 1.2 times it only into core_clk registers. So the tester's
+# change between shift and capture is timed here on both routed layouts, at SS
+# and FF, with each sign-off run's parasitics, in shift mode with scan_en free.
+SCAN_TIMING_DIR := $(BUILD)/scan_timing
+SCAN_TIMING_LAYOUTS = pdcch:$(ROUTE_DIR)/10_final.odb pdcch-eco:$(ECO_ROUTE)/10_final.odb
+SCAN_TIMING_SPEF_NAMES := slow:SS fast:FF
+
+.PHONY: scan-enable-timing scan-enable-timing-fault
+scan-enable-timing: flow/scan_enable_timing.tcl constraints/pdcch_shift.sdc
+	mkdir -p $(SCAN_TIMING_DIR)
+	status=0; \
+	for layout in $(SCAN_TIMING_LAYOUTS); do \
+	  for corner in $(SCAN_TIMING_SPEF_NAMES); do \
+	    log=$(SCAN_TIMING_DIR)/$${layout%%:*}_$${corner%%:*}.log; \
+	    SCAN_TIMING_CORNER=$${corner%%:*} SCAN_TIMING_DB=$${layout#*:} SCAN_TIMING_SDC=constraints/pdcch_shift.sdc \
+	      SCAN_TIMING_SPEF=$(BUILD)/signoff/$${layout%%:*}/parasitics/$${corner#*:}.spef \
+	      $(PNR_RUN) flow/scan_enable_timing.tcl > $$log 2>&1 || status=1; \
+	    echo "$${layout%%:*}:"; grep "^scan enable timing: \|rror" $$log || status=1; \
+	  done; \
+	done; exit $$status
+
+# A tester that changes scan_en too late and too early must fail the timing.
+scan-enable-timing-fault: $(ROUTE_DIR)/10_final.odb flow/scan_enable_timing.tcl
+	mkdir -p $(SCAN_TIMING_DIR)
+	! SCAN_TIMING_CORNER=slow SCAN_TIMING_DB=$(ROUTE_DIR)/10_final.odb SCAN_TIMING_SPEF=$(ROUTE_DIR)/10_final.spef \
+	  SCAN_TIMING_SDC="constraints/pdcch_shift.sdc tests/cases/scan_enable_timing/late_enable.sdc" \
+	  $(PNR_RUN) flow/scan_enable_timing.tcl > $(SCAN_TIMING_DIR)/late_enable.log 2>&1
+	grep -q "^scan enable timing: ring_clk SE flop .* -[0-9.]* .* -[0-9.]*$$" $(SCAN_TIMING_DIR)/late_enable.log
+	grep -q "^scan enable timing: FAIL$$" $(SCAN_TIMING_DIR)/late_enable.log

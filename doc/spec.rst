@@ -642,6 +642,15 @@ constraints therefore leave its hold unchecked, with that reason, and
 ``make scan-capture-sim`` shows the protocol on the routed netlist: after a
 capture pulse of one clock, every flop of the other clock unloads unchanged.
 
+Sign-off holds ``scan_en`` by case analysis in both modes, so the tester's
+change between shift and capture is timed apart from it. ``make
+scan-enable-timing`` times ``scan_en`` into the scan enable pin of every
+scan flop and clock gate of both clocks on the routed layouts of releases
+1.1 and 1.2. It reads the shift constraints with ``scan_en`` free, at SS
+and at FF, with the parasitics of each layout's sign-off run, and fails on
+a negative slack or on a pin without a timed path. The grade's flow times
+``scan_en`` the same way in its shift scenes.
+
 Placement run p2 gave these figures:
 
 .. list-table::
