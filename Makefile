@@ -465,6 +465,7 @@ endef
 .PHONY: signoff
 signoff:
 	$(MAKE) route gds views eco-route eco-gds eco-views grade-gds grade-all-views
+	$(MAKE) equiv grade-equiv EQUIV_STAGE=5_scan_stitch
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	{ $(MAKE) eco-own-checks > $(BUILD)/signoff/eco-own-checks.log 2>&1; echo $$? > $(BUILD)/signoff/eco-own-checks.status; \

@@ -37,10 +37,6 @@ what = "unread_input"
 names = ["re_tuser[14]", "re_tuser[15]"]
 reason = "reserved bits of the stream's user field, which the interface ignores"
 
-[[retimed]]
-registers = ["u_equalizer.*"]
-reason = "synthesis recodes the equalizer's partial-product pipeline registers; the equivalence checker proves the placed netlist equal to the RTL"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

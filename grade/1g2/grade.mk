@@ -142,6 +142,7 @@ grade-own-checks: grade-all-views
 # SIGN-OFF OF THE GRADE ALONE
 .PHONY: grade-signoff
 grade-signoff: grade-gds grade-all-views
+	$(MAKE) grade-equiv EQUIV_STAGE=5_scan_stitch
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) grade-own-checks > $(BUILD)/signoff/grade-own-checks.log 2>&1 & checks=$$!; \
