@@ -461,3 +461,80 @@ parasitics.
      - 0
      - as s20 (same layout)
      - *Release 2.0: sign-off from a clean checkout*
+   * - s24, signoff run --only rtl of each configuration without its [[retimed]] entry, on this session's build
+     - b129b87 (layouts byte-equal to s20's)
+     - rtl: pdcch FAIL (264 of 10,215 registers differ, term_i and term_q); pdcch-eco and pdcch_1g2 PASS, 7 of 7 items
+     - 48,359 / 48,464 / 48,650
+     - as s20
+     - as s20
+     - as s20
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - s24b, the same check of pdcch again
+     - b129b87
+     - rtl FAIL, the same 264 registers
+     - 48,359
+     - as s20
+     - as s20
+     - as s20
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - s25, rtl of pdcch with term_i and term_q under [[retimed]]
+     - b129b87
+     - rtl ERROR: nothing behind the entry changed in the random cycles
+     - 48,359
+     - as s20
+     - as s20
+     - as s20
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - s26, rtl of pdcch with partial_high and partial_low under [[retimed]]
+     - b129b87
+     - rtl ERROR: nothing behind the entry changed in the random cycles
+     - 48,359
+     - as s20
+     - as s20
+     - as s20
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - t1, scan_en timed into every scan enable pin of pdcch and pdcch-eco, shift mode, sign-off parasitics
+     - b129b87
+     - pass at SS and FF on both layouts, no ECO needed
+     - 48,359 / 48,464
+     - shift: +6,467.5 (setup of scan_en)
+     - 0
+     - +75.1 at SS, +47.6 at FF (scan_en); ring_clk pins +120.9 and +71.0
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - s27, rtl of pdcch with nothing under [[retimed]] and the item pending
+     - 15e8710's configuration on b129b87's build
+     - rtl OPEN (5 of 6 items, the pending tool: row); pdcch-eco's rtl with the row listed PASS, 7 of 7
+     - 48,359
+     - as s20
+     - as s20
+     - as s20
+     - 0
+     - 0
+     - as s20 (same layout)
+     - *Retimed registers and scan enable timing*
+   * - s28, make signoff SIGNOFF_CORES=11 from a clean checkout
+     - commit 15e8710
+     - SIGNOFF OPEN for 1.1 (29 passed, rtl open on its pending tool: row), SIGNOFF PASS for 1.2 (31 passed) and the grade (31 passed), record 25 of 25 each; both equivalence proofs, scan enable timing and every own check passed; every routed DEF equal to s20's
+     - 48,359, 48,464 and 48,650
+     - +24.0 (1.1, 1.2) and +9.8 (grade), sign-off
+     - 0
+     - +29.8 at SS, +12.8 at FF (1.2); +29.9, +12.7 (grade)
+     - 0
+     - 0
+     - as s20 (same layouts)
+     - *Retimed registers and scan enable timing*

@@ -69,15 +69,45 @@ gave:
 
 The grade read +9.8 ps of setup at SS (the worst `core_clk` path
 +44.6 ps), +12.7 ps of hold at FF, 15.3% SLVT, cell area 8,935 um2 and
-24.6 mW on the workload at TT (limits 9,380 um2 and 29.0 mW). Nothing is
-pending.
+24.6 mW on the workload at TT (limits 9,380 um2 and 29.0 mW). Nothing was
+pending then.
+
+Two sign-off settings have since been narrowed to what is true (record
+*Retimed registers and scan enable timing*). No configuration lists
+registers under `[[retimed]]` any more. The rtl checks of release 1.2
+and the grade pass without an entry. Release 1.1's check reads its RTL through a second,
+optimising pass, in which the equalizer's partial-product registers find
+no partner by name, so it fails on the 264 antenna-term registers that
+they feed, although release 1.2's check pairs the same netlist registers
+with the same equalizer RTL. A narrower entry cannot stand in, because the
+check's random runs never move the equalizer's datapath. That one item
+stands in `signoff/pending` as a fault of the sign-off command, and the
+equivalence checker's proof of release 1.1's netlist stands in for it, so
+release 1.1's configuration gives SIGNOFF OPEN, not PASS. `make signoff`
+now also proves release 1.1's and the grade's netlists, stitched after
+global placement, equal to their RTL, and times `scan_en` into every scan
+enable pin of releases 1.1 and 1.2 on the routed layouts, at SS and FF
+with the sign-off's parasitics. Run s28, `make signoff` on a clean
+checkout of commit 15e8710 with an empty build folder, rebuilt the three
+layouts byte for byte and gave:
+
+    SIGNOFF OPEN pdcch (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS pdcch_1g2: 31 passed; not applicable: antenna, rebuilt, levels
+    scan enable timing of 1.1 and 1.2: pass
+
+Every own check passed and both hand-off folders were written. The worst
+`scan_en` pin of `ring_clk` had +6,467.5 ps of setup at SS and +71.0 ps of
+hold at FF, and of `core_clk` +6,520.6 ps and +47.6 ps, the same in 1.1
+and 1.2.
 
 The commits of releases 1.0 (f6491c4), 1.1 (a5b864f) and 1.2 (03e598c)
 hold the bench before its adoption, so a checkout of any of them fails
 `signoff lock` against today's lock, and every sign-off run there fails
 with it. The head rebuilds release 1.1's and release 1.2's layouts byte
-for byte (run s20) and signs them off with the adopted bench. Release
-1.0's layout is built only from its own commit.
+for byte (runs s20 and s28) and judges them with the adopted bench, which
+signs off release 1.2 and leaves release 1.1 with the one open item above.
+Release 1.0's layout is built only from its own commit.
 
 Release 1.2 is built from commit 03e598c. It is release 1.1's routed layout
 with one change made in spare cells and metal alone: the error counts
@@ -112,8 +142,10 @@ pins drew 22.9 of the 42.6 mW of release 1.0 while the macros were idle in
 buildable from its commit. `make handoff` gathers the views for chip
 integration (*Integration of the PDCCH block*).
 
-Closed: every target below for releases 1.1 and 1.2 and for the 1.2 GHz
-grade, each signed off with the release bars from one clean checkout; in
+Closed: every target below for release 1.2 and for the 1.2 GHz grade,
+each signed off from one clean checkout, and for release 1.1 every check
+but the rtl check's pending item; in 1.1 and 1.2 `scan_en` timed into every
+scan enable pin of both clocks on the routed layout; in
 the grade, 833 ps met at SS with 15.3% SLVT and no RTL change, 10 ps of
 hold kept at FF, release 1.2's outline, pins and abstract, power and area
 within the grade's limits, `scan_en` timed as sign-off times it, no SLVT
@@ -128,11 +160,16 @@ hold left for the chip's flat timing, an abstract whose pins a top can
 reach, spare cells for metal-only ECOs, and the integration notes.
 
 Open, and written down in the run records and the design review:
+- Release 1.1's configuration gives SIGNOFF OPEN on its rtl check's
+  pending item, described above, so `make signoff` exits with a failure.
 - The SRAM clock taps lead by 14 to 43 ps at SS in 1.1 and 1.2, and by 13
   to 43 ps in the grade, instead of the 60 ps aimed at. The cause of the
   change from the grade's earlier layout f3 (48 to 59 ps) was not traced.
-- Sign-off holds `scan_en` by case analysis in both modes, so its change
-  is timed only by the flow, at 10 ns.
+- Sign-off holds `scan_en` by case analysis in both modes. In the grade its
+  change between shift and capture is timed only by the flow's shift
+  scenes at 10 ns, with the flow's extraction. In releases 1.1 and 1.2
+  `make scan-enable-timing` times it on the routed layouts with the
+  sign-off's parasitics.
 - The gap between the flow's extraction and sign-off's at the SRAM data
   inputs was analysed on the grade's layout f3, not on f4.
 - A ring node whose valid register has no reset is caught only by the
@@ -162,8 +199,10 @@ Figures of the 1.2 GHz grade come from run s20 (`make signoff RECORD=1`
 on a clean checkout of commit 4b7474b), whose figures are in
 `runs/signoff.csv` under `pdcch_1g2`, and from the grade's reports of run
 s19's build, whose layout s20 rebuilt byte for byte; those of release 1.2
-from s20 too. Release 1.1's are release 1.2's but for the ECO's rows. The
-runs are recorded in runs/ (*Runs* and the release records).
+from s20 too. Run s28 rebuilt the same layouts and matched every recorded
+figure, and the `scan_en` row comes from it. Release 1.1's figures are
+release 1.2's but for the ECO's rows. The runs are recorded in runs/
+(*Runs* and the release records).
 
 | target | limit | 1.2 GHz grade | release 1.2 | state of the grade |
 |---|---|---|---|---|
@@ -174,6 +213,7 @@ runs are recorded in runs/ (*Runs* and the release records).
 | outline, ports, pins, pin order | release 1.2's (grade) | unchanged against 1.2's routed DEF | | met (sign-off frozen) |
 | setup at SS, all modes | slack >= 0 | +9.8 ps func (worst `core_clk` register path +44.6 ps), +4.80 ns shift | +24.0 ps, +4.78 ns | met (sign-off slack) |
 | hold at SS and FF, all modes | slack >= 0, 10 ps kept for flat timing | +29.9 ps at SS, +12.7 ps at FF, both modes | +29.8 / +12.8 ps | met, 12.7 ps kept |
+| `scan_en` into scan enable pins, shift mode | setup and hold slack >= 0 | timed by the flow's shift scenes | +6,467.5 ps setup at SS, +47.6 ps hold at FF (`ring_clk` pins +6,467.5 and +71.0) | met in the flow |
 | port budgets (RE 380 ps, CCE 420 ps, ring 5 ns) | as stated | core_clk port skew 22.5 ps at SS, 12.6 ps at FF (limit 41.65) | 25.4 ps | met (sign-off sdc, clocks) |
 | SLVT share | at most 32% of cells | 15.3% of 57,984 cells, 68% of it in the equalizer; no SLVT clock gate | 0.0% | met (`make check-routed`, `make grade-cell-report`) |
 | CCE read path | at most 5 cycles | 4 cycles, RTL assertion in every bench run | 4 | met (bench) |
@@ -203,11 +243,15 @@ the sign-off's early check of the placed layout.
 `make signoff` rebuilds release 1.1's layout to GDS, release 1.2's ECO on
 it (the patched copy, its synthesis, the spare mapping, the routed change,
 GDS and views) and the 1.2 GHz grade (its copy, synthesis, layout, GDS and
-views), runs the whole sign-off of each, one after the other, and the
-project's own checks on the ECO's and the grade's layouts beside them
-(`check-routed`, `check-crossbar-routes`, `check-abstract`, `scan-sim`,
-`scan-capture-sim`, `reset-sim`, `hash-check`, `sram-read-check`), and
-gathers both hand-off folders (`build/eco/status_saturate/handoff`,
+views), proves release 1.1's and the grade's netlists, stitched after
+global placement, equal to their RTL, runs the whole sign-off of each
+configuration, one after the other, and the project's own checks on the
+ECO's and the grade's layouts beside them (`check-routed`,
+`check-crossbar-routes`, `check-abstract`, `scan-sim`, `scan-capture-sim`,
+`reset-sim`, `hash-check`, `sram-read-check`), times `scan_en` into every
+scan enable pin of releases 1.1 and 1.2 with their sign-off runs'
+parasitics (`scan-enable-timing`, with its planted fault), and gathers both
+hand-off folders (`build/eco/status_saturate/handoff`,
 `build/grade_1g2/handoff`); it passes only on SIGNOFF PASS from all three
 configurations with every own check passing. `make grade-signoff` does the
 grade alone, and the grade's flow targets are those of the block with a
