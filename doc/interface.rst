@@ -436,7 +436,9 @@ Register map
      - 0x00
      - write: bit 0 commits the configuration; read: bit 0 a snapshot is
        pending (set by the commit, cleared once the core has taken it),
-       bit 1 a further commit is waiting
+       bit 1 a commit is waiting for the snapshot in transfer to end (a
+       pending commit's, the one that the core asks for after its reset,
+       or one that a ring reset cancelled)
    * - 0x03
      - LLR_SHIFT
      - RW

@@ -67,29 +67,31 @@ gave:
     SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS pdcch_1g2: 31 passed; not applicable: antenna, rebuilt, levels
 
-The grade read +9.8 ps of setup at SS (the worst `core_clk` path
-+44.6 ps), +12.7 ps of hold at FF, 15.3% SLVT, cell area 8,935 um2 and
-24.6 mW on the workload at TT (limits 9,380 um2 and 29.0 mW). Nothing was
-pending then.
+In run s23 the grade read +9.8 ps of setup at SS (the worst `core_clk`
+path +44.6 ps), +12.7 ps of hold at FF, 15.3% SLVT, cell area 8,935 um2
+and 24.6 mW on the workload at TT (limits 9,380 um2 and 29.0 mW).
 
-Two sign-off settings have since been narrowed to what is true (record
-*Retimed registers and scan enable timing*). No configuration lists
-registers under `[[retimed]]` any more. The rtl checks of release 1.2
-and the grade pass without an entry. Release 1.1's check reads its RTL through a second,
-optimising pass, in which the equalizer's partial-product registers find
-no partner by name, so it fails on the 264 antenna-term registers that
-they feed, although release 1.2's check pairs the same netlist registers
-with the same equalizer RTL. A narrower entry cannot stand in, because the
-check's random runs never move the equalizer's datapath. That one item
-stands in `signoff/pending` as a fault of the sign-off command, and the
-equivalence checker's proof of release 1.1's netlist stands in for it, so
-release 1.1's configuration gives SIGNOFF OPEN, not PASS. `make signoff`
-now also proves release 1.1's and the grade's netlists, stitched after
-global placement, equal to their RTL, and times `scan_en` into every scan
-enable pin of releases 1.1 and 1.2 on the routed layouts, at SS and FF
-with the sign-off's parasitics. Run s28, `make signoff` on a clean
-checkout of commit 15e8710 with an empty build folder, rebuilt the three
-layouts byte for byte and gave:
+No configuration lists registers under `[[retimed]]` (record *Retimed
+registers and scan enable timing*). The rtl checks of release 1.2 and the
+grade pass. Release 1.1's rtl check fails on the equalizer's 264
+antenna-term registers, because it reads the RTL through a second,
+optimising pass in which the partial-product registers that feed them find
+no partner by name. Release 1.2's check pairs the same netlist registers
+with the same equalizer RTL and passes. A narrower entry cannot stand in,
+because the check's random runs never move the equalizer's datapath. The
+item stands in `signoff/pending` as a fault of the sign-off command, so
+release 1.1's configuration gives SIGNOFF OPEN and release 1.1 is not
+signed off at the head. In its place the equivalence checker proves
+release 1.1's netlist, stitched after global placement, equal to its RTL,
+and the sign-off's equiv check proves the routed netlist equal to the
+synthesized one. `make signoff` builds the three layouts and their views,
+proves release 1.1's and the grade's stitched netlists equal to their RTL,
+runs the sign-off of each configuration and the own checks of the ECO and
+the grade, times `scan_en` into every scan enable pin of releases 1.1 and
+1.2 on the routed layouts at SS and FF with the sign-off's parasitics, and
+writes the hand-off folders of the ECO and the grade. Run s28, `make
+signoff` on a clean checkout of commit 15e8710 with an empty build folder,
+rebuilt the three layouts byte for byte and gave:
 
     SIGNOFF OPEN pdcch (not signed off): 29 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS pdcch-eco: 31 passed; not applicable: antenna, rebuilt, levels
