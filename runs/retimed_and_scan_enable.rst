@@ -126,6 +126,12 @@ the equivalence checker proves release 1.1's netlist equal to its RTL.
 The same check of release 1.2's configuration with that row in the list
 passed, 7 of 7 items.
 
+Run s29 tried the pending row again with the same sign-off command
+(signoff 1.6d), on a later build of the same flow inputs on another
+machine. It gave the same verdict on the same 264 registers
+(``OPEN  rtl  5 of 6 items passed, 1297 s``), with 770 RTL registers and
+780 netlist registers left without a partner, as before.
+
 Equivalence
 -----------
 

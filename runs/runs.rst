@@ -538,3 +538,14 @@ parasitics.
      - 0
      - as s20 (same layouts)
      - *Retimed registers and scan enable timing*
+   * - s29, rtl of pdcch again, signoff 1.6d, to retry the pending tool: row
+     - 1589c3e (flow inputs as 15e8710)
+     - rtl OPEN (5 of 6 items), the same 264 registers, term_i and term_q
+     - 48,359
+     - +20.7 (flow, 10_final)
+     - 0
+     - +30.5 at SS, +13.8 at FF (flow, 10_final)
+     - 0
+     - 0
+     - not compared with s20's layout
+     - *Retimed registers and scan enable timing*
